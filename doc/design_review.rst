@@ -1,0 +1,78 @@
+=========================
+Prairie-TBC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the statement of work and the plan. They worked
+concrete cases through it and recomputed its budgets. Each finding below
+gives the failing case, its severity, the fix now in *Prairie-TBC
+specification* and the test or run that covers it. Bench runs are runs of
+the self-checking top-level testbench. Model tests run with
+``python3 -m unittest model.test_model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-1
+     - serious
+     - Unwrap modulo. With P = 1023.5 and an advance of 1030.8 cycles, t + A passes P twice and one subtraction leaves bin 4,111, after which t climbs without bound. With A = 0.002 and r = −0.003 at t = 0.0005, the unsigned sum wraps to 65535.9995 and bins land 129 late for good. Loading A mod P instead breaks the residual, whose phase step is the fraction of the true advance.
+     - Separate phase step F (for the residual) and time step D below N (for the loop). u = D + M·r is folded into [0, N) ahead of the loop, so t + u needs one correction. N is at least M.
+     - Model tests ``test_dr1_low_negative_residual_near_zero``, ``test_dr1_high_positive_residual``, ``test_dr1_advance_beyond_period``: pass. Bench ``test=unwrap`` on cases ``dr1_low``, ``dr1_high``, ``dr1_advance``: not yet run.
+   * - DR-2
+     - serious
+     - Pattern period not exact in 16.16. P = 511/66 (10GBASE-R reference, PRBS9) is 7.4e-6 cycles off. At 55 MS/s the error grows one bin every 13 µs, about six periods after 2^24 strobes, and nothing corrects it.
+     - Time in units of 1/M reference cycle with integer M and integer period N, so the period is exact. D computed from the same interval as F.
+     - Model test ``test_dr2_no_drift`` (2^20 strobes at M = 66, N = 511): passes. Bench ``test=unwrap`` on case ``m66``: not yet run.
+   * - DR-3
+     - serious
+     - Scan groups as first listed held 1,330, 670, 670 and 1,010 flops, so two chains per group gave about 665, 505 and 335 flops against 5% balance. Δ = 1 ns typical is 1.56 ns at slow, so a g0 to g3 read-back needed 4.7 ns of hold padding.
+     - Groups cut by flop count along the data flow, backward paths limited to Δ and 2Δ on quasi-static paths, cut redone from synthesized counts.
+     - CI floorplan and scan check (chain lengths within 5%, group membership, no chain crossing a group): not yet run. Shift-mode hold at the slow and fast corners in sign-off: not yet run.
+   * - DR-4
+     - serious
+     - Store mode changes. Arm during acquisition starts the clear while strobe n's write is due on edge 2n+3, so a cleared word is overwritten with old data. MBIST or readout started during clear or acquisition toggles A_BIST_EN beside a write. Holding the FIFO through the 512-cycle clear drops about 245 strobes and corrupts the residual.
+     - One store mode machine (idle, clear, acquire, readout, BIST). Requests accepted only in the right state, refusals visible in STATUS. Clear starts after the last write. The front pipeline never stalls and the store discards. One idle cycle on each side of A_BIST_EN changes.
+     - Bench ``test=modes``: arm during acquisition, readout before done, MBIST during acquisition and during clear, each refused with records intact. Not yet run.
+   * - DR-5
+     - serious
+     - Floorplan regions. The first outline (1,980 x 1,240 µm) left 215 µm for both strips, so the north strip needed about 95% local utilization while the spine and channels were mostly empty.
+     - Outline about 1,900 x 1,330 µm with a 260 µm north strip, unwrap and bin mapping in the spine, 60 µm channels, and a planned local utilization per region.
+     - CI floorplan check reports each region's utilization, and global placement shows no overflow. Not yet run.
+   * - DR-6
+     - medium
+     - SRAM input hold. A_DIN and A_ADDR hold is 0.9 to 1.4 ns at the slow corner, so about 600 bank input nets miss hold by 0.5 to 1.3 ns, while the plan budgeted setup (which is negative) instead.
+     - A_BM tied high, SRAM clock pins about 0.4 ns early within the skew limit, and about 1 ns of hold delay per bank input budgeted in the channels.
+     - Sign-off hold at the slow and fast corners on the bank pins, and the project's skew script for the SRAM pins' arrival. Not yet run.
+   * - DR-7
+     - medium
+     - ``rst_n`` released during the first byte of a 48-bit read frame leaves 40 to 47 bits, which the SPI slave can decode as a write of the host's don't-care bits.
+     - SPI frame logic held in reset after ``rst_n`` until ``spi_cs_n`` has been seen high. Request toggles reset by ``rst_n`` only.
+     - Bench ``test=regmap`` with the reset edge inside a frame, no register changes. Not yet run.
+   * - DR-8
+     - medium
+     - Output pads. 10 pF exceeds every output pad's Liberty load limit (0.66, 2.1 and 2.6 pF), and a 4 mA pad would use 1.6 ns of the readout's 1.75 ns mismatch budget.
+     - All outputs on ``sg13g2_IOPadOut16mA``, outside pins listed under ``[[timing.macro_pin]]`` with the board-load reason.
+     - Sign-off electrical checks and readout port timing at the slow corner. Not yet run.
+   * - DR-9
+     - medium
+     - CORDIC precision. With 16-bit I'/Q' at integer scale, x is about 2,470 for a 1,500-count reference, so shifts of 12 and more give zero and iterations 12 to 15 only add their constants, and a 16-bit angle has no room for the constants past iteration 14.
+     - I'/Q' 18-bit with 4 fraction bits, 20-bit CORDIC datapath, angle with 4 guard bits rounded to 16.
+     - Model test ``test_dr9_angle_error``: passes. Worst error 1.29 LSB at full scale and 11.2 LSB at a tenth of full scale, against derived bounds of 4.6 and 34.5 LSB.
+
+The reviewers also worked these through and found them sound: the
+read-modify-write schedule for the bin sequences A,A,A, A,B,A, A,idle,A,
+A,B,B, all banks in turn and one bank with other words; the 40-bit sum and
+48-bit moment widths; 57.5 MS/s against 55 MS/s with a 16-entry FIFO; the SPI
+read handshake at 20 MHz; forward-path hold at every group boundary with two
+delay cells; the Gray FIFO across either side's reset; the pad ring, die and
+insertion estimates; and the IR estimate. The bench run ``test=workload``
+(55 MS/s over all bins and banks with back-to-back hits, every record
+against the model) and ``test=saturate`` (strobes faster than the store,
+``cycles_per_strobe`` at most 2.0) cover the schedule and the throughput.
+Neither has been run yet.

@@ -1,0 +1,850 @@
+==========================
+Prairie-TBC specification
+==========================
+
+Prairie-TBC is a timebase corrector for equivalent-time sampling
+oscilloscopes, built in IHP SG13G2 with a 115 MHz core clock (8.696 ns). The
+sampling front end sends one strobe at a time, at up to 55 MS/s. A strobe
+carries a 14-bit signal sample and 12-bit I and Q samples of a quadrature
+reference clock. For each strobe the chip corrects the I/Q pair, measures its
+phase, places the strobe in time modulo the pattern period, and adds the
+sample into one of 4,096 bins. The host configures the chip over SPI and
+reads the averaged record through an 8-bit forwarded-clock port.
+
+What is seen at the pins and registers, with every outcome that a test can
+check, is given in *Prairie-TBC interface*. This document gives the design
+behind it. The bit-exact reference model is ``model/tbc_model.py``.
+
+Data flow
+=========
+
+A strobe passes through the units below in order. The front pipeline (FIFO
+read side, I/Q correction, moments, CORDIC and unwrap) runs on every strobe
+while the core is out of reset and never stalls, so the unwrap keeps tracking
+the reference through a clear pass, a readout or an idle store. Only the
+store decides whether a strobe is accumulated. Strobes leave the FIFO at most
+once every two core cycles, so every unit downstream sees a strobe at most
+every other cycle.
+
+.. list-table:: Units (flop and cell counts are planning estimates before buffering)
+   :header-rows: 1
+   :widths: 18 22 40 10 10
+
+   * - unit
+     - module
+     - function
+     - flops
+     - cells
+   * - input FIFO
+     - ``tbc_input_fifo``
+     - 16 entries of 38 bits, Gray pointers, written on ``clk_strobe``, read on ``clk_core``
+     - 680
+     - 1,500
+   * - I/Q correction
+     - ``tbc_iq_correct``
+     - offset, gain and skew correction, three 13 x 16 multipliers
+     - 200
+     - 2,400
+   * - moments
+     - ``tbc_moments``
+     - sums of I, Q, I², Q² and IQ of the raw samples, snapshot for SPI
+     - 560
+     - 2,800
+   * - CORDIC
+     - ``tbc_cordic``
+     - vectoring arctangent, 20-bit x, y and z, two iterations per stage
+     - 560
+     - 6,200
+   * - unwrap and pattern lock
+     - ``tbc_unwrap``
+     - residual, time modulo the pattern period, bin mapping, slips
+     - 300
+     - 3,000
+   * - averaging store
+     - ``tbc_store``, ``tbc_sram_bank``
+     - eight banks, read-modify-write with forwarding, clear, readout reads, mode machine
+     - 800
+     - 2,600
+   * - memory BIST
+     - ``tbc_mbist``
+     - March C- through the banks' BIST ports
+     - 120
+     - 1,200
+   * - readout
+     - ``tbc_readout``
+     - record serializer and port registers
+     - 90
+     - 500
+   * - SPI and registers
+     - ``tbc_spi_slave``, ``tbc_registers``
+     - mode 0 slave, register file in the core domain, counters
+     - 450
+     - 1,800
+   * - clocks, resets, test
+     - ``tbc_clocking``, ``tbc_reset_sync``
+     - group clock muxes, stagger delays, ``rd_clk`` divider, reset synchronizers
+     - 40
+     - 200
+   * - total
+     - ``tbc_core`` in ``prairie_tbc``
+     -
+     - 3,800
+     - 22,200
+
+Buffering and scan bring the total to about 30,000 cells. Clock gates,
+synchronizers, clock muxes and SRAMs sit behind the wrappers
+``tbc_clock_gate``, ``tbc_synchronizer``, ``tbc_clock_mux`` and
+``tbc_sram_bank``. The pad ring is instantiated in ``prairie_tbc`` around
+``tbc_core``.
+
+Number formats
+==============
+
+All arithmetic is two's complement unless marked unsigned. ``>>>`` is an
+arithmetic shift, which rounds toward minus infinity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - quantity
+     - bits
+     - format
+   * - signal sample
+     - 14
+     - signed integer, at most 2^13 in magnitude
+   * - I, Q
+     - 12
+     - signed integer
+   * - offsets oI, oQ
+     - 12
+     - signed integer
+   * - coefficients a, b, c
+     - 16
+     - signed 2.14 (``0x4000`` is 1.0)
+   * - corrected x, y
+     - 18
+     - signed with 4 fraction bits, saturated
+   * - CORDIC x, y
+     - 20
+     - signed with 4 fraction bits
+   * - CORDIC z
+     - 20
+     - unsigned turns, 2^20 per turn, modulo one turn
+   * - phase
+     - 16
+     - unsigned turns, 65,536 per reference cycle
+   * - residual r
+     - 16
+     - signed turns in [-0.5, 0.5)
+   * - M, N
+     - 8, 16
+     - unsigned integers, 1 <= M <= 255, M <= N <= 65,535
+   * - F
+     - 16
+     - unsigned fraction of a reference cycle
+   * - D, t, u
+     - 32
+     - unsigned 16.16 in units of 1/M reference cycle, below N
+   * - K, s
+     - 24, 6
+     - unsigned
+   * - store word
+     - 64
+     - signed 40-bit sum in bits 63:24, unsigned 24-bit hit count in bits 23:0
+   * - moment sums
+     - 48
+     - signed, with a 24-bit unsigned count
+
+I/Q correction and moments
+==========================
+
+The correction removes the offsets, then forms I' = a·(I − oI) and
+Q' = b·(I − oI) + c·(Q − oQ)::
+
+    di = I - oI                      13 bits
+    dq = Q - oQ
+    x  = sat18((a * di) >>> 10)
+    y  = sat18((b * di + c * dq) >>> 10)
+
+``sat18`` clamps to [-131,072, 131,071]. The shift by 10 rather than 14 keeps 4
+fraction bits, so a full-scale reference (2,047 counts with a = 1.0) gives
+about 32,750 and the late CORDIC iterations still see non-zero shifts. The
+host computes a, b and c from the moments. For a reference
+I = oI + gI·cos θ and Q = oQ + gQ·sin(θ + ψ), scaled to the I amplitude,
+they are a = 1, b = −tan ψ and c = gI / (gQ·cos ψ).
+
+The moments accumulate the raw I and Q from the FIFO, before correction, in
+48-bit sums of I, Q, I², Q² and IQ with a 24-bit count. A strobe is
+accumulated while the count is below the host-set window. I² is at most 2^22,
+so 2^24 − 1 strobes stay below 2^46 and no sum can overflow. A snapshot
+copies the six values to the read registers and clears the accumulators in
+the same cycle.
+
+CORDIC
+======
+
+The CORDIC is a vectoring arctangent with ``ITERATIONS`` micro-rotations,
+two per pipeline stage. ``ITERATIONS`` is 16 as planned and may be set from
+12 to 18 once trial synthesis gives the area. x and y are sign-extended to
+20 bits. A vector in the left half plane is first turned by half a turn::
+
+    if x < 0:  x = -x, y = -y, z = 2^19      else z = 0
+    for i in 0 .. ITERATIONS-1:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    phase = ((z + 8) mod 2^20) >> 4
+
+Both updates use the x and y from before the iteration. z wraps modulo 2^20.
+The constants are A[i] = floor(atan(2^−i)·2^20/(2π) + 0.5).
+
+.. list-table:: Angle constants (2^20 per turn)
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - A[i]
+     - 131072
+     - 77376
+     - 40884
+     - 20753
+     - 10417
+     - 5213
+     - 2607
+     - 1304
+     - 652
+   * - i
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - A[i]
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+The inputs are at most 2^17 in magnitude, so the vector is at most
+2^17·√2·1.647 = 305,000 after the CORDIC gain, inside the 20-bit range of
+±524,288. The 4 guard bits of z leave room for the constants up to iteration
+17, which a 16-bit angle would round to zero past iteration 14.
+
+The angle error against the exact arctangent of the CORDIC's own input is
+bounded by four terms, for n iterations and an input radius R in LSBs of x:
+
+* the angle left after the last micro-rotation, atan(2^−(n−1)), 0.32 LSB of
+  the 16-bit phase for n = 16,
+* the rounding of n constants, n/32 LSB (0.5 LSB),
+* the rounding of z to 16 bits, 0.5 LSB,
+* the truncation of the shifted terms. Iteration i adds less than 1 to
+  each of x and y. The vector is then within about 2^−i radians of the x
+  axis, so the error across it is less than 1 + 2^(1−i), and the vector's
+  radius is at least R·K(i+1), where K(i+1) is the gain after i+1
+  iterations. The angle errors add to at most
+  (65,536/2π)·Σ (1 + 2^(1−i)) / (R·K(i+1)) LSB over i = 1 to n−1 (iteration
+  0 shifts by nothing), about 108,000/R LSB for n = 16.
+
+With 4 fraction bits, R is 16 times the amplitude in counts. The bound is
+4.6 LSB at full scale (2,047 counts) and 34.5 LSB at a tenth of full scale,
+which is below the angle uncertainty of the 12-bit samples themselves
+(0.71/amplitude radians, 36 LSB at a tenth of full scale). The model test
+``test_dr9_angle_error`` sweeps 4,096 phases at six amplitudes from 2,047
+down to 204.7 counts.
+
+.. list-table:: Measured angle error, 16 iterations (LSB of the 16-bit phase)
+   :header-rows: 1
+
+   * - amplitude (counts)
+     - 2,047
+     - 1,500
+     - 1,000
+     - 600
+     - 350
+     - 204.7
+   * - worst case
+     - 1.29
+     - 1.91
+     - 2.85
+     - 5.29
+     - 7.06
+     - 11.23
+   * - RMS
+     - 0.45
+     - 0.60
+     - 0.90
+     - 1.55
+     - 1.74
+     - 2.77
+   * - bound
+     - 4.63
+     - 5.83
+     - 8.09
+     - 12.62
+     - 20.70
+     - 34.51
+
+At 12 iterations the worst case at full scale rises to 5.6 LSB, set by the
+residual angle. At 18 iterations it does not improve on 16, because the
+truncation term dominates.
+
+Unwrap and pattern lock
+=======================
+
+Time t is kept as unsigned 16.16 in units of 1/M reference cycle, in
+[0, N·2^16). With an integer M and an integer pattern period N in those
+units, the period is exact. For example, a 511-bit pattern on a reference at
+one sixty-sixth of the bit rate uses M = 66 and N = 511, so a unit is one
+bit. A period that is not exact in fixed point would drift by its rounding
+error on every wrap, and nothing in the data would measure it.
+
+For each strobe, with Nf = N·2^16::
+
+    r  = signed16(phase - prev_phase - F)
+    u0 = D + M*r
+    u  = u0 + Nf  if u0 < 0
+         u0 - Nf  if u0 >= Nf
+         u0       otherwise
+    t  = t + u,  less Nf if the sum reaches Nf
+    bin = ((t * K) >> s) & 0xFFF
+    slip when |r| > SLIP_LIMIT
+    prev_phase = phase
+
+The first strobe after a reset (``rst_n`` or soft reset), and the first to
+enter the I/Q correction after an arm is accepted, restarts the unwrap. Its
+u is 0 and t becomes 0, so it lands in bin 0. Its phase is stored and it is
+never a slip.
+
+One correction each way is enough for u because D is below Nf and the
+magnitude of M·r is at most M·2^15 ≤ N·2^15 = Nf/2 (N is at least M), so
+u0 lies in [−Nf/2, 3Nf/2). The loop then needs one correction because t and u are both
+below Nf. The loop is two register stages inside a two-cycle recurrence,
+with the add and both compares in the first stage and the select in the
+second. No multicycle exception is used.
+
+Host settings
+-------------
+
+The host takes the nominal strobe interval T in reference cycles and writes,
+with W = floor(T)::
+
+    F = round(frac(T) * 2^16)          (a carry into W when it rounds to 2^16)
+    D = M * (W * 2^16 + F)  mod  Nf
+
+D must be computed from the same W and F and not rounded separately. Then
+u = M·(true advance in 2^−16 cycles) + M·(e_n − e_(n−1)) modulo Nf, where e_n
+is the phase error of strobe n, and after n strobes t differs from the true
+time modulo the period by exactly M·(e_n − e_0). Phase errors never
+accumulate, whatever the true interval, as long as every residual stays
+within half a turn. A D rounded on its own would add up to M/2 LSBs of error
+on every strobe. The model test ``test_dr2_no_drift`` checks both the exact
+case and this identity over 2^20 strobes at M = 66 and N = 511.
+
+Bin mapping
+-----------
+
+The bin is floor(4096·t/Nf), computed after the loop as (t·K) >> s with a
+host-loaded reciprocal. The host chooses::
+
+    K = floor(2^s / (16 N))   with the largest s that keeps K below 2^24
+
+The product t·K is at most 56 bits and the bin is its bits s+11 down to s,
+with s at most 43 (N = 65,535).
+
+*No t in [0, Nf) maps outside 0 to 4,095.* Let x = 4096·t/Nf = t/(16N).
+Since K ≤ 2^s/(16N), t·K/2^s ≤ x < 4096 for every t < Nf, so
+(t·K) >> s ≤ 4095. Both factors are non-negative, so the bin is at least 0,
+and the mask never changes the result.
+
+*Rounding.* The next larger shift would have given a scale of 2^24 or more,
+so 2^s/(16N) ≥ 2^23 and K ≥ 2^23. Write 2^s = 16N·K + ρ with 0 ≤ ρ < 16N.
+Then x − t·K/2^s = t·ρ/(16N·2^s), which is below t/2^s < Nf/2^s. Since
+2^s ≥ 16N·2^23 = N·2^27, this is below 2^−11. The bin is therefore
+floor(x), or floor(x) − 1 when t lies less than 1/2048 of a bin width above
+the lower edge of its bin. When N is a power of two, ρ is 0 and the bin is
+exactly floor(x).
+
+.. list-table:: Settings of the test cases
+   :header-rows: 1
+
+   * - M
+     - N
+     - K
+     - s
+   * - 2
+     - 2,047
+     - ``0x801002``
+     - 38
+   * - 4
+     - 63
+     - ``0x820820``
+     - 33
+   * - 16
+     - 127
+     - ``0x810204``
+     - 34
+   * - 66
+     - 511
+     - ``0x804020``
+     - 36
+
+Slips
+-----
+
+A residual beyond SLIP_LIMIT (in 2^−16 turn) means that the reference moved
+by more than the host expects between two strobes, for example after a
+reference glitch or a dropped strobe. It is counted and sets a sticky flag
+(see *Prairie-TBC interface*, Register map), and tracking goes on from the
+new phase.
+
+Averaging store
+===============
+
+Bin b lives in bank b[2:0] at word b[11:3], so consecutive bins fall in
+different banks. Each 64-bit word holds a signed 40-bit sum in bits 63:24 and
+an unsigned 24-bit hit count in bits 23:0. A sample is at most 2^13 in
+magnitude, so 2^24 − 1 hits sum to less than 2^37. A hit on a bin whose count
+is already 2^24 − 1 leaves the word unchanged and sets a sticky flag, so sum
+and count stay consistent.
+
+The banks are ``RM_IHPSG13_1P_512x64_c2_bm_bist``. Their read clock-to-output
+is 6.4 to 6.6 ns at the slow corner and A_DOUT may carry only 64 fF, so each
+bank output is captured by a register placed at its pins and nothing else
+happens in that cycle. A strobe accepted on edge 2n is scheduled as follows.
+
+.. list-table:: Read-modify-write schedule
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - action
+   * - 2n
+     - bank read (address, A_MEN and A_REN set up before the edge)
+   * - 2n+1
+     - A_DOUT captured in that bank's capture register (clock-gated per bank)
+   * - 2n+1 to 2n+2
+     - bank mux, forwarding mux, 40-bit add and count increment into the result register
+   * - 2n+3
+     - write of the result to the bank
+
+Reads happen only on even edges and writes only on odd edges, so a
+single-port bank never sees both on one edge. The store input stage delays a
+strobe that arrives on an odd edge by one cycle. The read of strobe n+1 on
+edge 2n+2 comes before the write of strobe n on edge 2n+3. When strobe n+1
+directly follows strobe n and hits the same bin, the adder takes strobe n's
+result register in place of the captured word. The read of strobe n+2 comes
+after that write, so one forwarding register is enough. A slot without a
+strobe idles. The store takes one strobe every two core cycles into any bin
+sequence, 57.5 MS/s against the 55 MS/s ceiling, a headroom of 4.5%.
+
+A_MEN and A_BIST_MEN are held low for one cycle on each side of every change
+of A_BIST_EN, as the macro's datasheet requires. A_BM and A_BIST_BM are tied
+high, since every write is a whole word, and A_DLY is tied high.
+
+Store mode machine
+==================
+
+One mode machine owns the banks, with the states idle, clear, acquire,
+readout and BIST, and a DONE flag. Arming is accepted in idle. The clear
+waits for the last write in flight, then writes zero to all 512 words of all
+eight banks in parallel, one word per cycle starting on an even edge
+(4.45 µs). The acquisition then accumulates a host-set number of strobes and
+sets DONE after the last write. Strobes that reach the store in any other
+state are discarded there and counted. At 55 MS/s about 245 strobes arrive
+during a clear, which is why the front pipeline keeps running and the store
+discards rather than stalling the FIFO. Readout is accepted only in idle
+with DONE set and reads bins 0 to 4,095 in order. MBIST is accepted only in
+idle. A request that the current state does not accept is refused, sets a
+status bit, and changes nothing in the banks. The full table of requests and
+outcomes is in *Prairie-TBC interface*, Store mode machine.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``clk_core``
+     - pad ``clk``
+     - 8.696 ns
+     - everything not listed below
+   * - ``clk_strobe``
+     - pad ``strobe_clk``
+     - 18.182 ns, asynchronous
+     - strobe capture register and FIFO write side
+   * - ``clk_spi``
+     - pad ``spi_sck``
+     - 50 ns, asynchronous
+     - SPI shift register, bit counter, request and holding registers
+   * - ``clk_rd``
+     - generated on port ``rd_clk``, ``clk_core``/2
+     - 17.392 ns
+     - readout port registers, on the inverted phase
+   * - ``clk_shift``
+     - pad ``clk``, shift mode only
+     - 40 ns
+     - every scan flop
+
+Generated clocks keep the prefix of their master (``clk_core_*``,
+``clk_rd_*``, ``clk_shift_*``).
+
+The FIFO crosses by Gray pointers through two-flop synchronizers. A strobe
+dropped at a full FIFO flips a toggle on the write side, which the read side
+synchronizes and counts. SPI writes cross by a toggle with the address and
+data held in a holding register until the next write. SPI reads toggle a
+request after the address byte, and the core answers with a held word and a
+toggled acknowledge, which the SPI side synchronizes during the dummy byte.
+MISO changes after the SCK rising edge and the host samples it on the next
+rising edge, because launching on the falling edge would leave nothing of
+the 25 ns output budget. The arm pin passes a two-flop synchronizer and an
+edge detector.
+
+``rst_n`` resets every domain. It is asserted asynchronously and released
+through a two-flop synchronizer in each free-running domain (``clk_core``,
+``clk_strobe``). ``spi_cs_n`` high resets the SPI frame logic alone, whose
+asynchronous reset is ``spi_cs_n`` or not ``frame_enable`` or not ``rst_n``.
+``frame_enable`` is cleared by ``rst_n`` and set in the core domain once the
+synchronized ``spi_cs_n`` is seen high, so a reset released in the middle of
+a frame cannot turn the rest of that frame into a write. The SPI request
+toggles and holding registers are reset by ``rst_n`` only, together with
+their synchronizers in the core, so that ``spi_cs_n`` never produces a
+request. CONTROL.SOFT_RESET resets the acquisition path alone (FIFO on both
+sides, I/Q correction, moments, CORDIC, unwrap and store input stage),
+through a synchronizer in ``clk_strobe`` for the FIFO write side. The outcome
+of each reset in mid-traffic, and of an access in the first cycle after it
+ends, is given in *Prairie-TBC interface*, Resets.
+
+Test
+====
+
+Every flop is a scan flop, and every clock gate is ``sg13g2_slgcp_1`` with
+its test enable on ``scan_en``. There are eight chains in four groups, g0 to
+g3, of two chains each. Chain k takes ``strobe_sample[k]`` as scan-in and
+drives ``rd_data[k]`` as scan-out, and chains 2g and 2g+1 form group g.
+Chains are stitched by placement inside a group and never cross groups, so
+no lockup latch is needed. No chain ends on the first stage of a
+synchronizer. ``test_mode`` is static during a test session and ``scan_en``
+selects shift.
+
+In shift mode (``test_mode`` and ``scan_en`` high) the clock of group g is
+the root delayed by g·Δ, where Δ is two ``sg13g2_dlygate4sd3_1`` cells
+(about 1.0 ns typical, 1.55 ns slow, 0.7 ns fast), selected by a clock mux.
+The four shift edges spread the shift current of about 950 flops each over
+3Δ. In functional mode and in capture the muxes select the undelayed root.
+In test mode the ``clk_strobe`` root takes the g3 shift clock, ``clk_spi``
+the g2 one and the readout port registers the g0 one, asynchronous resets
+come straight from ``rst_n``, and A_MEN and A_BIST_MEN are held low so that
+no bank is accessed.
+
+The scan flops' D setup and hold arcs are not conditioned on the scan
+enable, so functional paths are timed in shift mode at the group offsets.
+Groups therefore follow the data flow, with upstream logic on later edges.
+A forward path then runs from a later edge to an earlier one and gains Δ of
+hold margin. The only backward paths are the coefficients from the registers
+into the I/Q correction (g2 to g3, Δ) and the status and moment read-back
+into the registers (g0 or g1 to g2, at most 2Δ, 3.1 ns at slow). Both are
+quasi-static and take hold delay in shift within their functional slack. The
+hold delay is built from the same delay cells as Δ, so that it tracks Δ
+across corners. The store's read-modify-write loop and the unwrap loop stay
+inside one group.
+
+.. list-table:: Scan groups (target flop counts)
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - group
+     - contents
+     - flops
+   * - g3
+     - strobe capture, FIFO, I/Q correction, clocking
+     - 920
+   * - g2
+     - SPI and registers, CORDIC
+     - 930
+   * - g1
+     - moments, unwrap, store input stage
+     - 930
+   * - g0
+     - rest of the store, readout, MBIST
+     - 940
+
+Chains are then about 465 flops, so a load at 25 MHz takes 18.8 µs, and the
+longest is 2% longer than the shortest against the 5% limit. The unit
+estimates put the SPI, registers and CORDIC at about 1,010 flops, which
+would make g2's chains 10% longer than g3's. The cut is therefore redone
+from the synthesized flop counts, moving CORDIC stages (76 flops each for x, y, z, the sample and two flags)
+across the g2 to g1 boundary as needed, and the floorplan and scan check
+holds the result to 5%.
+
+The MBIST runs March C- (ten operations per word) with a solid and a
+checkerboard background on all eight banks in parallel, which takes
+2 x 10 x 512 = 10,240 core cycles (89 µs). It is started and read over SPI
+and reports pass or fail and the first failing word of each bank.
+
+Chip and floorplan
+==================
+
+The chip has 76 pads: 60 signals, five VDD and five VSS core pads, and three
+IOVDD and three IOVSS pads. The clock pad is on the south edge next to the
+southwest corner, beside the board's synthesizer.
+
+.. list-table:: Pad edges
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - pads
+   * - north (26)
+     - ``strobe_i[11:0]``, ``strobe_q[11:0]``, VDD, VSS
+   * - west (18)
+     - ``strobe_sample[13:0]``, ``strobe_clk``, ``strobe_valid``, VDD, VSS
+   * - south (16)
+     - ``clk``, ``rst_n``, ``arm``, ``done``, ``test_mode``, ``scan_en``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, 2 VDD, 2 VSS, IOVDD, IOVSS
+   * - east (16)
+     - ``rd_clk``, ``rd_valid``, ``rd_data[7:0]``, VDD, VSS, 2 IOVDD, 2 IOVSS
+
+Die
+---
+
+A pad cell is 80 µm wide and the ring takes 320 µm from each die edge (seal
+ring offset, bond pad and I/O cell), so a side of length L holds (L − 640)/80
+pads. The north edge, with 26 pads, needs 2,720 µm and the west edge, with
+18, needs 2,080 µm. One spare slot on each gives a pad-limited die of about
+2,800 x 2,160 µm, with 27 slots on the long edges and 19 on the short ones.
+The inside of the ring is 2,160 x 1,520 µm.
+
+All outputs, ``rd_clk`` included, use ``sg13g2_IOPadOut16mA``, whose tables
+reach 15 pF. Its Liberty load limit of 2.1 pF lies below the 10 pF board
+load, so the pads' outside pins are listed under ``[[timing.macro_pin]]``
+with that reason. Inputs use ``sg13g2_IOPadIn``.
+
+Core
+----
+
+The core is smaller than the ring's inside and is set by utilization, 53% of
+the core area left free by macros and halos. The estimate of cell area is
+3,800 scan flops at 63.5 µm² (``sg13g2_sdfrbpq_1``), 0.24 mm², and about
+26,200 other cells at an average of 11 µm², 0.29 mm², which is 0.53 mm² in
+all. At 53% the cells need 1.00 mm² of free area. Each bank is
+784.48 x 191.34 µm, and with a 20 µm halo it blocks 824.48 x 231.34 µm, so
+the eight banks take 1.53 mm². The core is therefore about 2.53 mm².
+
+Its width is set by the bank columns, two of 824.48 µm with a 250 µm spine
+between them, 1,899 µm. Its height is 2.53 mm² / 1.9 mm = 1,330 µm. The
+bank block is four banks, two 60 µm channels and four halos,
+4 x 191.34 + 2 x 60 + 4 x 20 = 965 µm, which leaves 365 µm for the strips.
+The north strip holds about 0.27 mm² of cells at 55%, so it is 260 µm, and
+the south strip takes the remaining 105 µm. The core of 1,900 x 1,330 µm
+leaves 130 µm on the east and west and 95 µm on the north and south inside
+the pad ring for the core ring and the pin routing, and its free area of
+1.001 mm² puts the estimate at 52.9%.
+
+These figures rest on the cell estimate. The outline is fixed at RTL freeze
+from the synthesized area, which has not yet been done.
+
+Macros and regions
+------------------
+
+The banks stand in two columns with a vertical spine between them. Each
+column holds two pairs, and the banks of a pair face each other across a
+60 µm channel, upper bank R0 and lower bank MX, so that every A_DOUT pin has
+its capture register beside it. Only R0 and MX are used because the
+macros' supply pins run vertically on Metal4 and are picked up by horizontal
+Metal5 straps. The banks block Metal1 to Metal4, so vertical signals cross
+the bank block only in the spine and at the core's east and west edges,
+while Metal5 carries horizontal signals over the banks between straps.
+Macros are placed by script on the placement grid. Halos are 20 µm. On the
+three sides away from the channel they are hard placement blockages. In the
+channel they are partial blockages, so that the channel as a whole takes
+cells at its planned 25%.
+
+Logic is placed by region, and each region's local utilization is planned
+and reported by the floorplan check.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 14 18 44 12 12
+
+   * - region
+     - size
+     - contents
+     - utilization
+     - cells
+   * - north strip
+     - 1,900 x 260 µm
+     - FIFO at the west end beside the strobe pads, I/Q correction, moments, CORDIC toward the spine
+     - 55%
+     - 0.272 mm²
+   * - spine
+     - 250 x 965 µm
+     - unwrap and bin mapping at the top, store datapath (bank mux, forwarding, adder, result register) below
+     - 45%
+     - 0.109 mm²
+   * - channels
+     - four of 784 x 60 µm
+     - capture registers, bank input drivers and hold delay
+     - 25%
+     - 0.047 mm²
+   * - south strip
+     - 1,900 x 105 µm
+     - SPI, registers, MBIST, reset and test control, clock entry
+     - 40%
+     - 0.080 mm²
+   * - east margin
+     - east end of the south strip, beside the readout pads
+     - readout serializer, ``rd_clk`` divider and port registers
+     -
+     - 0.010 mm²
+
+The regions hold about 0.52 mm², within 3% of the cell estimate. The
+channels take 512 capture flops (0.033 mm²), about 600 hold delay cells
+(0.010 mm²) and the bank input drivers.
+
+Clock tree and power grid
+=========================
+
+The ``clk`` pad drives a root buffer, then a pre-placed trunk along the south
+strip and up the spine to the core centre, where the four group muxes and
+their delay chains sit. From the pad near the southwest corner to the
+centre is about 960 µm east and 665 µm north, 1.6 mm of trunk. The tree
+builder makes one subtree per group from the centre, which reaches every
+corner of the core within 1.6 mm. The SRAM clock pins (A_CLK and A_BIST_CLK)
+are group 0 sinks and are clocked about 0.4 ns ahead of the flops, within
+the skew limit. That widens the read-capture margin and eases the banks'
+input hold.
+
+.. list-table:: Insertion budget, slow corner, functional mode
+   :header-rows: 1
+
+   * - stage
+     - delay
+   * - pad and root buffer
+     - 0.4 ns
+   * - trunk, 1.6 mm
+     - 1.0 ns
+   * - group clock mux
+     - 0.3 ns
+   * - subtree
+     - 1.5 ns
+   * - total
+     - 3.2 ns, against 3.5 ns
+
+Skew over all sinks, SRAM pins included, must stay within 0.7 ns, so the
+four subtrees are balanced to each other after the tree is built. In shift
+mode the groups are offset by Δ by design and the limits apply within a
+group.
+
+The core pads feed a core ring on TopMetal1 and TopMetal2. TopMetal1
+(vertical) and TopMetal2 (horizontal) stripes cross the core, Metal5 straps
+cross each bank's Metal4 supply pins, and Metal1 rails run along the rows.
+The chip is one flat level, so the whole IR-drop limit is its own. Static
+drop scales with current, so 2% at 1.25 times a workload's power is 1.6% at
+its own power, which is the limit used for both workloads (19 mV at 1.2 V).
+The functional workload, full-rate acquisition over all banks, is estimated
+at 40 mW (33 mA). The shift workload, every flop toggling at 25 MHz, is
+estimated at 15 mW (12.5 mA). At the same limit the functional case sets the
+grid unless shift current is far more concentrated.
+
+Timing budgets
+==============
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns
+setup and 0.05 ns hold uncertainty. The SRAM figures are those of the
+macro's slow Liberty tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - path
+     - budget
+   * - bank read to capture register
+     - 8.696 − 6.6 clock-to-output − 0.33 OCV − 0.15 setup − 0.25 uncertainty = 1.37 ns for wire and clock skew, 1.77 ns with the SRAM clock 0.4 ns early
+   * - capture to result register
+     - about 0.8 ns wire, 0.6 ns bank mux, 0.2 ns forwarding and 2.0 ns add, 3.6 ns of the 8.2 ns left after uncertainty, clock-to-output and setup
+   * - result register to A_DIN
+     - about 1.2 ns fan-out to eight banks, with A_DIN setup negative
+   * - bank input hold
+     - A_DIN and A_ADDR hold is 0.9 to 1.4 ns at slow and up to 0.48 ns at fast. Less the 0.4 ns early SRAM clock, each bank input needs up to about 1 ns of minimum delay. That is 8 x 76 = 608 nets (data, address and enables), placed in the channels
+   * - strobe inputs
+     - 18.182 − 7.5 − 0.25 = 10.4 ns for pad, wire and setup, plus strobe clock latency
+   * - readout outputs
+     - 8.696 − 6.7 − 0.25 = 1.75 ns for the data-to-clock mismatch of two matched 16 mA pads into 10 pF (about 4.3 ns each) and OCV
+   * - SPI input
+     - 50 − 25 − 0.25 = 24.75 ns for pad, wire and setup, plus SCK latency
+   * - SPI output
+     - 50 − 25 − 0.25 = 24.75 ns for SCK latency, clock-to-output and a pad into 10 pF
+   * - scan in and out
+     - 40 − 10 − 0.25 = 29.75 ns in shift mode
+   * - shift-mode hold, backward paths
+     - Δ (g2 to g3) and 2Δ (g0 or g1 to g2), 1.55 and 3.1 ns at slow, 0.7 and 1.4 ns at fast
+
+The readout port registers run on the divided clock's inverse, so data
+leaves half a readout period before the ``rd_clk`` rising edge at which the
+receiver samples. Their clock tree and the ``rd_clk`` divider sit beside the
+east pads. Multicycle and false paths inside one clock are avoided, and any
+that remain need a proof or a testbench assertion.
+
+Verification
+============
+
+The model in ``model/tbc_model.py`` follows the formats above bit for bit
+and is strobe-sequential: it has no pipeline latency, and a clear, readout
+or MBIST completes at once. ``model/gen_cases.py`` writes the cases in
+``tests/cases`` (see their ``README.rst``) and checks that each exercises
+what it is meant to. The model tests run with
+``python3 -m unittest model.test_model`` from the repository root.
+
+.. list-table:: Model tests
+   :header-rows: 1
+   :widths: 40 60
+
+   * - test
+     - checks
+   * - ``test_dr2_no_drift``
+     - 2^20 strobes at M = 66, N = 511: t equals n·D modulo Nf at every strobe, returns to 0 every 261,632 strobes, the bins repeat with that period, and with phase noise t carries M·(e_n − e_0) only
+   * - ``test_dr9_angle_error``
+     - CORDIC angle error within the bound above, and below 2 LSB at full scale
+   * - ``test_dr1_low_negative_residual_near_zero``
+     - D of 0.004 units with negative residuals at t near 0: t folds to just below Nf (bin 4,095) and equals the exact modulo over 5,000 strobes
+   * - ``test_dr1_high_positive_residual``
+     - D 0.004 units below N with positive residuals
+   * - ``test_dr1_advance_beyond_period``
+     - an advance of 1,030.8 cycles on a 1,023.5-cycle period tracks the true pattern position within 1 LSB of phase
+   * - ``test_first_strobe_and_slip_limit``
+     - restart on the first strobe, a residual equal to the limit is no slip
+   * - ``test_bin_mapping_bound``
+     - the bound and rounding of the bin mapping for 312 periods
+   * - ``test_store_saturation``
+     - a hit on a full count leaves the word unchanged, sets SATURATED and counts as accepted
+   * - ``test_moments_window``
+     - window, snapshot and the 48-bit read-back
+   * - ``test_cases_current``
+     - the committed cases equal what the model generates
+
+The self-checking top-level testbench is written from this specification and
+the interface by someone other than the RTL's author. Its runs and the
+sign-off checks that cover the design review are listed in
+*Prairie-TBC design review*.
