@@ -115,6 +115,8 @@ module tbc_registers (
   logic        rd_sync;
   logic        read_pulse;
   logic [31:0] read_value;
+  logic        read_stage;
+  logic [6:0]  read_address;
   logic        arm_sync;
   logic        arm_seen;
   logic        arm_rise;
@@ -183,13 +185,27 @@ module tbc_registers (
     .q    (rd_sync)
   );
 
-  assign read_pulse = rd_sync ^ rd_ack_toggle;
+  assign read_pulse = (rd_sync ^ rd_ack_toggle) & ~read_stage;
+
+  // the held address is taken into the core first, so the read multiplexer
+  // starts from a core register and not from the spi domain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= 1'b0;
+      read_address <= 7'd0;
+    end else begin
+      read_stage <= read_pulse;
+      if (read_pulse) begin
+        read_address <= rd_addr;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= 32'd0;
       rd_ack_toggle <= 1'b0;
-    end else if (read_pulse) begin
+    end else if (read_stage) begin
       rd_data <= read_value;
       rd_ack_toggle <= rd_sync;
     end
@@ -333,7 +349,7 @@ module tbc_registers (
 
   // read multiplexer
   always_comb begin
-    case (rd_addr)
+    case (read_address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONTROL: read_value = {31'd0, soft_reset};
       ADDR_STATUS: read_value = {24'd0, fifo_overflow, saturated, slip, refused, store_done, store_state};

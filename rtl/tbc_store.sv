@@ -259,7 +259,7 @@ module tbc_store (
       arm_accept <= arm_take;
       bist_start <= mbist_take;
       refused_pulse <= refuse;
-      discard_pulse <= align_valid & ~accept;
+      discard_pulse <= align_valid & ~accept & ~acq_abort;
       saturated_pulse <= merge_strobe & merge_saturated;
       bist_guard <= (state == STATE_BIST) | bist_busy;
     end
