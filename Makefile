@@ -24,14 +24,25 @@ FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
 PDN := $(BUILD)/pdn/pdn.odb
 GLOBAL := $(BUILD)/place/global.odb
 PLACED := $(BUILD)/place/placed.odb
+CTS := $(BUILD)/cts/cts.odb
+GLOBAL_ROUTE := $(BUILD)/route/global_route.odb
+ROUTED := $(BUILD)/route/routed.odb
+FINAL := $(BUILD)/final/final.odb
+GDS := $(BUILD)/gds/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan pdn global place ci-flow floorplan-check early clean FORCE
+.PHONY: synth floorplan pdn global place cts global-route route final gds ci ci-flow floorplan-check clock-check \
+  early signoff clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 pdn: $(PDN)
 global: $(GLOBAL)
 place: $(PLACED)
+cts: $(CTS)
+global-route: $(GLOBAL_ROUTE)
+route: $(ROUTED)
+final: $(FINAL)
+gds: $(GDS)
 
 # A stage reruns when the hash of its inputs' content changes, whatever their dates.
 STAGE_INPUTS_synth := $(RTL_FILES) flow/synth.tcl flow/platform.tcl $(FUNC_SDC) $(ABC_SCRIPT) $(BANK_LIBS)
@@ -39,6 +50,11 @@ STAGE_INPUTS_floorplan := $(SYNTH) flow/floorplan.tcl flow/common.tcl flow/platf
 STAGE_INPUTS_pdn := $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/platform.tcl
 STAGE_INPUTS_global := $(PDN) flow/global_place.tcl flow/regions.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_place := $(GLOBAL) flow/place.tcl flow/scan.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC)
+STAGE_INPUTS_global_route := $(CTS) flow/global_route.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC)
+STAGE_INPUTS_routed := $(GLOBAL_ROUTE) flow/detail_route.tcl flow/common.tcl flow/platform.tcl
+STAGE_INPUTS_final := $(ROUTED) flow/final.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_gds := $(FINAL) flow/snapshot.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
 # The bank's Liberty gives A_DOUT's 64 fF limit in farads under a picofarad unit, which stops the resizer.
 $(BANK_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -50,6 +66,11 @@ $(BUILD)/floorplan/floorplan.hash: $(SYNTH)
 $(BUILD)/pdn/pdn.hash: $(FLOORPLAN)
 $(BUILD)/place/global.hash: $(PDN)
 $(BUILD)/place/place.hash: $(GLOBAL)
+$(BUILD)/cts/cts.hash: $(PLACED)
+$(BUILD)/route/global_route.hash: $(CTS)
+$(BUILD)/route/routed.hash: $(GLOBAL_ROUTE)
+$(BUILD)/final/final.hash: $(ROUTED)
+$(BUILD)/gds/gds.hash: $(FINAL)
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(dir $@)
@@ -77,12 +98,69 @@ $(PLACED): $(BUILD)/place/place.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL) OUTPUT=$@ $(OPENROAD) -log $(dir $@)place.log flow/place.tcl
 
+$(CTS): $(BUILD)/cts/cts.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(PLACED) OUTPUT=$@ $(OPENROAD) -log $(dir $@)cts.log flow/cts.tcl
+	STAGE_DIR=$(dir $@) INPUT=$@ $(OPENROAD) -log $(dir $@)clock_check.log tests/clock_check.tcl
+
+$(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(CTS) OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route.log flow/global_route.tcl
+
+$(ROUTED): $(BUILD)/route/routed.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE) OUTPUT=$@ $(OPENROAD) -log $(dir $@)detail_route.log flow/detail_route.tcl
+
+# final database, DEF and netlist from the functional session, and the shift mode's report beside them
+$(FINAL): $(BUILD)/final/final.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(ROUTED) OUTPUT=$@ SDC=$(FUNC_SDC) MODE=func $(OPENROAD) -log $(dir $@)final_func.log flow/final.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(ROUTED) SDC=$(SHIFT_SDC) MODE=shift $(OPENROAD) -log $(dir $@)final_shift.log flow/final.tcl
+
+# The platform's .lyt lists no LEF files, and KLayout would then look for them beside the DEF, so a
+# run-time copy names them. Fill is drawn only inside a seal ring, and its Activ step is skipped
+# because it runs for most of an hour on a die of this size.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_WIDTH := 2800
+DIE_HEIGHT := 2160
+$(GDS): $(BUILD)/gds/gds.hash
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(dir $@)sg13g2.lyt --reference-dir $(CURDIR)/$(dir $@) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(PLATFORM_DIR)/lef/$(BANK).lef
+	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL:.odb=.def) -rd tech_file=$(dir $@)sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= -rd out_file=$(dir $@)streamed.gds \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/$(BANK).gds" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)stream.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_WIDTH) -rd height=$(DIE_HEIGHT) -rd input=$(dir $@)streamed.gds -rd output=$(dir $@)sealed.gds \
+	  > $(dir $@)sealring.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd output_file=$@ -rd no_activ $(dir $@)sealed.gds > $(dir $@)filler.log 2>&1
+	klayout -zz -rd input=$@ -rd output=runs/$(DESIGN_TOP).png -r flow/snapshot.py
+
+# the landing checks: sources and bench, the flow through placement with its checks, and the early run
+ci:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+	$(MAKE) ci-flow floorplan-check early
+
 # flow through global placement, with its checks in both modes
 ci-flow: $(GLOBAL)
 	STAGE_DIR=$(BUILD)/place/ INPUT=$(GLOBAL) SDC=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD)/place/check_shift.log flow/check_mode.tcl
 
 floorplan-check: $(PLACED)
 	STAGE_DIR=$(BUILD)/place/ INPUT=$(PLACED) $(OPENROAD) -log $(BUILD)/place/floorplan_check.log tests/floorplan_check.tcl
+
+# insertion and skew over every clk_core sink at the slow corner; MAX_INSERTION and MAX_SKEW tighten it
+clock-check: $(CTS)
+	STAGE_DIR=$(BUILD)/cts/ INPUT=$(CTS) $(OPENROAD) -log $(BUILD)/cts/clock_check.log tests/clock_check.tcl
+
+# everything from a clean checkout, then the whole sign-off run
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds floorplan-check clock-check
+	signoff run signoff/$(DESIGN_TOP).toml
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED)
@@ -91,3 +169,37 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# project checks on CHECK_DATABASE, by default the latest stage that has a database
+CHECK_DATABASE ?= $(lastword $(wildcard $(PLACED) $(CTS) $(FINAL)))
+
+# databases before the tree stage have no clock to measure
+CHECK_CLOCK := $(filter-out $(FLOORPLAN) $(PDN) $(GLOBAL) $(PLACED),$(CHECK_DATABASE))
+
+.PHONY: checks chains shift-sim reset-sim measure measure-clock
+
+checks: chains shift-sim reset-sim measure measure-clock
+
+chains:
+	@echo "checks on $(or $(CHECK_DATABASE),no database)"
+	@mkdir -p build/checks
+	DATABASE=$(CHECK_DATABASE) $(OPENROAD) -log build/checks/chains.log tests/chains.tcl
+
+shift-sim: chains
+	tests/shift_sim/run.sh $(CHECK_DATABASE)
+
+reset-sim:
+	tests/reset_sim.sh
+
+measure: chains
+	DATABASE=$(CHECK_DATABASE) $(OPENROAD) -log build/checks/measure.log tests/measure.tcl
+
+measure-clock: $(BANK_LIBS)
+ifneq ($(CHECK_CLOCK),)
+	@mkdir -p build/checks
+	STAGE_DIR=build/checks/ INPUT=$(CHECK_DATABASE) $(addprefix SPEF=,$(wildcard $(dir $(CHECK_DATABASE))*.spef)) \
+	  $(OPENROAD) -log build/checks/clock_check.log tests/clock_check.tcl
+else
+	@test -f "$(CHECK_DATABASE)"
+	@echo "$(CHECK_DATABASE) comes before the clock tree, so insertion and skew wait for $(CTS) or $(FINAL)"
+endif

@@ -37,6 +37,21 @@ proc apply_constraints {sdc} {
   set_dont_use $dont_use_cells
 }
 
+# pad instance on a signal port
+proc pad_of {port} {
+  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $port]]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no pad drives or receives port $port"
+}
+
 proc unit_paths {modules} {
   set paths {}
   set file [open $::env(UNITS)]

@@ -25,20 +25,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5
 
 # pad ring
-proc pad_of {port} {
-  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $port]]
-  if {$bterm eq "NULL"} {
-    error "no port $port"
-  }
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  error "no pad drives or receives port $port"
-}
-
 proc supply_pad {kind edge index} {
   set masters {vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss}
   set found {}

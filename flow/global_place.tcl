@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/regions.tcl
 read_physical_views
 read_db $::env(INPUT)
 apply_constraints $::env(FUNC_SDC)
@@ -12,7 +13,11 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 5 $library/$tie
 }
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 -skip_io
+# units fenced along the data flow while the placer spreads them, then set free, so that the
+# buffers of repair and of the clock tree, which join no group, are legalized beside their nets
+set fences [fence_units 0.58]
+global_placement -timing_driven -density 0.60 -skip_io
+remove_fences $fences
 
 estimate_parasitics -placement
 report_timing_summary global

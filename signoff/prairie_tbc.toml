@@ -3,7 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/prairie_tbc/synth/synth.v"
-odb = "build/prairie_tbc/place/placed.odb"
+odb = "build/prairie_tbc/final/final.odb"
+gds = "build/prairie_tbc/gds/prairie_tbc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 # pad views beside the kit's cells
 [[corner]]
@@ -18,22 +27,98 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the bank's fast view is characterized at -55 C, the nearest to the cells' -40 C
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[timing.macro_pin]]
 name = ["u_pad_rd_clk/pad", "u_pad_rd_valid/pad", "u_pad_rd_data_*/pad", "u_pad_done/pad", "u_pad_spi_miso/pad"]
 reason = "the board loads every output with 10 pF, above the 2.1 pF Liberty limit of sg13g2_IOPadOut16mA, whose tables reach 15 pF"
 
+[[timing.macro_pin]]
+name = ["u_core.u_store.u_bank*.u_sram/A_DOUT*"]
+reason = "the bank's Liberty states the 64 fF limit of A_DOUT in farads under a picofarad unit, and the SDC states it again as 0.064 pF"
+
 [[inserted]]
-hold = { scan_en = 0 }
-reason = "the scan multiplexers of the flops are added at placement, with their enable on scan_en"
+hold = { scan_en = 0, test_mode = 0 }
+reason = "the scan multiplexers of the flops are added at placement, with their enable on scan_en, and chains are stitched through the test muxes that test_mode selects"
 stage = "layout"
+
+# outside pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["arm"]
+reason = "an outside pin, taken through a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_registers.u_cs_sync.meta"]
+reason = "the chip select also enables SPI frames in the core domain through a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each free-running domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n drives every reset pin directly, and it is held inactive while shifting"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test pins, static during a test session"
+
+# strobe to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.drop_toggle"]
+reason = "Gray write pointer and drop toggle into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# core to strobe
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.read_gray"]
+reason = "Gray read pointer back to the write side"
+
+# spi to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle"]
+reason = "write and read request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.wr_addr", "u_core.u_spi.wr_data", "u_core.u_spi.rd_addr"]
+reason = "address and data held in the SPI domain until the request toggle has crossed"
+
+# core to spi
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_registers.rd_ack_toggle"]
+reason = "read acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_registers.rd_data"]
+reason = "read word held in the core domain until the acknowledge has crossed"
+
+[power]
+workload = "test=workload"
+mode = "func"
+
+# The pad ring joins the core ring only over TopMetal2 straps on its east and west sides, so each
+# supply pad feeds the grid at the strap nearest to it along the ring (the north pad at both ends).
+[power.sources]
+VDD = [["TopMetal2", 2480.0, 636.0], ["TopMetal2", 320.0, 1016.0], ["TopMetal2", 320.0, 428.0], ["TopMetal2", 2480.0, 448.0], ["TopMetal2", 320.0, 1772.0], ["TopMetal2", 2480.0, 1764.0]]
+VSS = [["TopMetal2", 2457.0, 1602.0], ["TopMetal2", 342.0, 1042.0], ["TopMetal2", 342.0, 454.0], ["TopMetal2", 2457.0, 474.0], ["TopMetal2", 342.0, 1714.0], ["TopMetal2", 2457.0, 1696.0]]

@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# regional utilization: cell area over the region's area as planned, and over its rows outside the halos
+# Regional utilization is cell area over the region's area as planned, and over its rows outside the
+# halos. Each region may exceed the plan's figure by 10 points, which covers the buffers that repair
+# adds after placement.
 set planned {north_strip 55 spine 45 channels 25 south_strip 40}
 set tolerance 10.0
 set highest_on_rows 90.0
@@ -86,27 +88,38 @@ dict for {region boxes} $regions {
   }
 }
 
-# units in their regions
+# units in their regions, each cell counted in the innermost unit that holds it
 puts [format "%-16s %-12s %8s %8s" unit region cells inside]
+set unit_of [dict create]
 dict for {region modules} $region_units {
   foreach module $modules {
-    set paths [unit_paths [list $module]]
-    set total 0
-    set inside 0
-    foreach inst $cells {
-      foreach path $paths {
-        if {[string first "$path." [$inst getName]] == 0} {
-          incr total
-          if {[dict exists $unit_cells [$inst getName]] && [dict get $unit_cells [$inst getName]] eq $region} {
-            incr inside
-          }
-          break
-        }
-      }
+    foreach path [unit_paths [list $module]] {
+      dict set unit_of $path [list $module $region]
     }
-    if {$total} {
-      puts [format "%-16s %-12s %8d %7.0f%%" $module $region $total [expr {100.0 * $inside / $total}]]
-    }
+  }
+}
+set unit_total [dict create]
+set unit_inside [dict create]
+foreach inst $cells {
+  set name [$inst getName]
+  set path [join [lrange [split $name .] 0 end-1] .]
+  while {$path ne "" && ![dict exists $unit_of $path]} {
+    set path [join [lrange [split $path .] 0 end-1] .]
+  }
+  if {$path eq ""} continue
+  lassign [dict get $unit_of $path] module region
+  dict incr unit_total $module
+  if {[dict exists $unit_cells $name] && [dict get $unit_cells $name] eq $region} {
+    dict incr unit_inside $module
+  } else {
+    dict incr unit_inside $module 0
+  }
+}
+dict for {region modules} $region_units {
+  foreach module $modules {
+    if {![dict exists $unit_total $module]} continue
+    set total [dict get $unit_total $module]
+    puts [format "%-16s %-12s %8d %7.0f%%" $module $region $total [expr {100.0 * [dict get $unit_inside $module] / $total}]]
   }
 }
 

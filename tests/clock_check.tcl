@@ -1,0 +1,95 @@
+source $::env(FLOW_DIR)/platform.tcl
+set stage_dir $::env(STAGE_DIR)
+
+# functional mode at the slow corner alone, as sign-off times it
+define_corners slow
+foreach lib [dict get $corner_libs slow] {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : 3.5}]
+set max_skew [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 0.7}]
+
+# every register clock pin and bank clock pin that clk_core reaches
+set sinks {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  lappend sinks $pin
+}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ *CLK"] {
+  if {[lsearch -exact $sinks $pin] < 0} {
+    lappend sinks $pin
+  }
+}
+if {[llength $sinks] == 0} {
+  puts "FAIL no sinks of clk_core found"
+  exit 1
+}
+
+set earliest ""
+set latest ""
+set bank_total 0.0
+set bank_count 0
+set register_total 0.0
+set register_count 0
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e10} {
+    puts "FAIL [get_full_name $pin] has no clock arrival"
+    exit 1
+  }
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+    set earliest [list $arrival [get_full_name $pin]]
+  }
+  if {$latest eq "" || $arrival > [lindex $latest 0]} {
+    set latest [list $arrival [get_full_name $pin]]
+  }
+  if {[lindex [split [get_full_name $pin] /] end] in {A_CLK A_BIST_CLK}} {
+    set bank_total [expr {$bank_total + $arrival}]
+    incr bank_count
+  } else {
+    set register_total [expr {$register_total + $arrival}]
+    incr register_count
+  }
+}
+
+set insertion [lindex $latest 0]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+set report [open $stage_dir/clock_check.txt w]
+foreach line [list \
+  [format "sinks: %d registers, %d bank clock pins" $register_count $bank_count] \
+  [format "earliest: %.3f ns at %s" {*}$earliest] \
+  [format "latest: %.3f ns at %s" {*}$latest] \
+  [format "mean register arrival %.3f ns, mean bank pin arrival %.3f ns" \
+    [expr {$register_total / max(1, $register_count)}] [expr {$bank_total / max(1, $bank_count)}]] \
+  [format "insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" $insertion $max_insertion $skew $max_skew]] {
+  puts $line
+  puts $report $line
+}
+close $report
+
+set failed 0
+if {$insertion > $max_insertion} {
+  puts [format "FAIL insertion %.3f ns exceeds %.3f ns" $insertion $max_insertion]
+  set failed 1
+}
+if {$skew > $max_skew} {
+  puts [format "FAIL skew %.3f ns exceeds %.3f ns" $skew $max_skew]
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "clock check: passed"
