@@ -23,17 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.696, "target_ns": 8.696},
-    {"port": "strobe_clk", "period_ns": 18.182, "target_ns": 18.182},
-    {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.696,
+      "target_ns": 8.696
+    },
+    {
+      "port": "strobe_clk",
+      "period_ns": 18.182,
+      "target_ns": 18.182
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "prairie_tbc_tb",
+    "files": [
+      "tb/prairie_tbc_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "tests"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=saturate",
+      "+test=unwrap",
+      "+test=modes",
+      "+test=regmap",
+      "+test=resets",
+      "+test=mbist",
+      "+test=overflow",
+      "+test=testmode",
+      "+test=moments",
+      "+test=phase"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/tbc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -63,7 +63,7 @@ the self-checking top-level testbench. Model tests run with
      - medium
      - CORDIC precision. With 16-bit I'/Q' at integer scale, x is about 2,470 for a 1,500-count reference, so shifts of 12 and more give zero and iterations 12 to 15 only add their constants, and a 16-bit angle has no room for the constants past iteration 14.
      - I'/Q' 18-bit with 4 fraction bits, 20-bit CORDIC datapath, angle with 4 guard bits rounded to 16.
-     - Model test ``test_dr9_angle_error``: passes. Worst error 1.29 LSB at full scale and 11.2 LSB at a tenth of full scale, against derived bounds of 4.6 and 34.5 LSB.
+     - Model test ``test_dr9_angle_error`` at the 12 iterations in use: passes. Worst error 5.63 LSB at full scale and 10.2 LSB at a tenth of full scale, against derived bounds of 8.5 and 31.4 LSB.
 
 The reviewers also worked these through and found them sound: the
 read-modify-write schedule for the bin sequences A,A,A, A,B,A, A,idle,A,

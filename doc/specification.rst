@@ -52,7 +52,7 @@ every other cycle.
      - 2,800
    * - CORDIC
      - ``tbc_cordic``
-     - vectoring arctangent, 20-bit x, y and z, two iterations per stage
+     - vectoring arctangent, 20-bit x, y and z, one iteration per stage
      - 560
      - 6,200
    * - unwrap and pattern lock
@@ -176,18 +176,25 @@ they are a = 1, b = −tan ψ and c = gI / (gQ·cos ψ).
 
 The moments accumulate the raw I and Q from the FIFO, before correction, in
 48-bit sums of I, Q, I², Q² and IQ with a 24-bit count. A strobe is
-accumulated while the count is below the host-set window. I² is at most 2^22,
-so 2^24 − 1 strobes stay below 2^46 and no sum can overflow. A snapshot
-copies the six values to the read registers and clears the accumulators in
-the same cycle.
+accumulated while the count is below the host-set window. Each product is
+formed in two halves, by the signed upper and the unsigned lower six bits of
+its second factor, and the accumulator takes both halves as operands of one
+add. The window check is made a cycle ahead, so the accumulators' enable
+starts from a register. I² is at most 2^22, so 2^24 − 1 strobes stay below
+2^46 and no sum can overflow. A snapshot copies the six values to the read
+registers and clears the accumulators in the same cycle.
 
 CORDIC
 ======
 
 The CORDIC is a vectoring arctangent with ``ITERATIONS`` micro-rotations,
-two per pipeline stage. ``ITERATIONS`` is 16 as planned and may be set from
-12 to 18 once trial synthesis gives the area. x and y are sign-extended to
-20 bits. A vector in the left half plane is first turned by half a turn::
+one per pipeline stage, so that each stage holds a single add. The range
+allowed for ``ITERATIONS`` is 12 to 18, and the count is the one that brings
+the synthesized design nearest 30,000 cells. Trial synthesis gave about
+38,800 logic cells at 16 iterations, so ``tbc_core`` uses 12. With the
+pipelining that closing timing took, synthesis at 12 gives about 39,600
+logic cells, buffers and ties aside. x and y are sign-extended to 20 bits. A
+vector in the left half plane is first turned by half a turn::
 
     if x < 0:  x = -x, y = -y, z = 2^19      else z = 0
     for i in 0 .. ITERATIONS-1:
@@ -250,9 +257,9 @@ The inputs are at most 2^17 in magnitude, so the vector is at most
 The angle error against the exact arctangent of the CORDIC's own input is
 bounded by four terms, for n iterations and an input radius R in LSBs of x:
 
-* the angle left after the last micro-rotation, atan(2^−(n−1)), 0.32 LSB of
-  the 16-bit phase for n = 16,
-* the rounding of n constants, n/32 LSB (0.5 LSB),
+* the angle left after the last micro-rotation, atan(2^−(n−1)), 5.1 LSB of
+  the 16-bit phase for n = 12,
+* the rounding of n constants, n/32 LSB (0.375 LSB),
 * the rounding of z to 16 bits, 0.5 LSB,
 * the truncation of the shifted terms. Iteration i adds less than 1 to
   each of x and y. The vector is then within about 2^−i radians of the x
@@ -260,16 +267,16 @@ bounded by four terms, for n iterations and an input radius R in LSBs of x:
   radius is at least R·K(i+1), where K(i+1) is the gain after i+1
   iterations. The angle errors add to at most
   (65,536/2π)·Σ (1 + 2^(1−i)) / (R·K(i+1)) LSB over i = 1 to n−1 (iteration
-  0 shifts by nothing), about 108,000/R LSB for n = 16.
+  0 shifts by nothing), about 83,000/R LSB for n = 12.
 
 With 4 fraction bits, R is 16 times the amplitude in counts. The bound is
-4.6 LSB at full scale (2,047 counts) and 34.5 LSB at a tenth of full scale,
+8.5 LSB at full scale (2,047 counts) and 31.4 LSB at a tenth of full scale,
 which is below the angle uncertainty of the 12-bit samples themselves
 (0.71/amplitude radians, 36 LSB at a tenth of full scale). The model test
 ``test_dr9_angle_error`` sweeps 4,096 phases at six amplitudes from 2,047
 down to 204.7 counts.
 
-.. list-table:: Measured angle error, 16 iterations (LSB of the 16-bit phase)
+.. list-table:: Measured angle error, 12 iterations (LSB of the 16-bit phase)
    :header-rows: 1
 
    * - amplitude (counts)
@@ -280,30 +287,31 @@ down to 204.7 counts.
      - 350
      - 204.7
    * - worst case
-     - 1.29
-     - 1.91
-     - 2.85
-     - 5.29
-     - 7.06
-     - 11.23
+     - 5.63
+     - 6.01
+     - 6.59
+     - 8.10
+     - 8.27
+     - 10.23
    * - RMS
-     - 0.45
-     - 0.60
-     - 0.90
-     - 1.55
-     - 1.74
-     - 2.77
+     - 2.90
+     - 2.98
+     - 3.05
+     - 3.11
+     - 3.19
+     - 3.63
    * - bound
-     - 4.63
-     - 5.83
-     - 8.09
-     - 12.62
-     - 20.70
-     - 34.51
+     - 8.50
+     - 9.43
+     - 11.16
+     - 14.62
+     - 20.82
+     - 31.39
 
-At 12 iterations the worst case at full scale rises to 5.6 LSB, set by the
-residual angle. At 18 iterations it does not improve on 16, because the
-truncation term dominates.
+The residual angle sets the worst case at full scale. Sixteen iterations
+would bring it down to 1.3 LSB, and 18 would not improve on 16, because the
+truncation term then dominates. At a tenth of full scale the truncation term
+dominates at any count, and 12 iterations are no worse there than 16.
 
 Unwrap and pattern lock
 =======================
@@ -337,7 +345,17 @@ magnitude of M·r is at most M·2^15 ≤ N·2^15 = Nf/2 (N is at least M), so
 u0 lies in [−Nf/2, 3Nf/2). The loop then needs one correction because t and u are both
 below Nf. The loop is two register stages inside a two-cycle recurrence,
 with the add and both compares in the first stage and the select in the
-second. No multicycle exception is used.
+second. The fold also forms u − Nf, so that the compare of t + u against Nf
+is a single add beside t + u. No multicycle exception is used.
+
+Every stage of the unwrap holds at most one wide add. The residual is formed
+in two stages (the phase difference, then less F), and the slip check
+compares r against the limit and against its negative side by side. The bin
+scaling multiplies t by each 12-bit half of K, reducing the twelve partial
+products of each half to a sum row and a carry row through 3:2 compressors.
+The next stage merges the four rows to two and adds the low 28 bits, and the
+stage after adds the high 28 bits with the carry. The bin scaling takes its
+own copies of t, so the loop register drives only the loop.
 
 Host settings
 -------------
@@ -454,6 +472,14 @@ after that write, so one forwarding register is enough. A slot without a
 strobe idles. The store takes one strobe every two core cycles into any bin
 sequence, 57.5 MS/s against the 55 MS/s ceiling, a headroom of 4.5%.
 
+The bank mux is an AND-OR with a one-hot select. Each bank registers its own
+select beside its capture register, once for each half of the word, so that
+each select register drives only 32 of that bank's gates in its channel. The
+lower bank of each facing pair ORs in the upper bank's word, so one word per
+pair leaves the channel, and the four pair words and the forwarding term
+meet in the spine. A record read for the readout passes the same mux and
+the result register unchanged.
+
 A_MEN and A_BIST_MEN are held low for one cycle on each side of every change
 of A_BIST_EN, as the macro's datasheet requires. A_BM and A_BIST_BM are tied
 high, since every write is a whole word, and A_DLY is tied high.
@@ -551,7 +577,7 @@ selects shift.
 In shift mode (``test_mode`` and ``scan_en`` high) the clock of group g is
 the root delayed by g·Δ, where Δ is two ``sg13g2_dlygate4sd3_1`` cells
 (about 1.0 ns typical, 1.55 ns slow, 0.7 ns fast), selected by a clock mux.
-The four shift edges spread the shift current of about 950 flops each over
+The four shift edges spread the shift current of about 1,250 flops each over
 3Δ. In functional mode and in capture the muxes select the undelayed root.
 In test mode the ``clk_strobe`` root takes the g3 shift clock, ``clk_spi``
 the g2 one and the readout port registers the g0 one, asynchronous resets
@@ -570,7 +596,7 @@ hold delay is built from the same delay cells as Δ, so that it tracks Δ
 across corners. The store's read-modify-write loop and the unwrap loop stay
 inside one group.
 
-.. list-table:: Scan groups (target flop counts)
+.. list-table:: Scan groups (synthesized flop counts at 12 CORDIC iterations)
    :header-rows: 1
    :widths: 10 70 20
 
@@ -578,25 +604,31 @@ inside one group.
      - contents
      - flops
    * - g3
-     - strobe capture, FIFO, I/Q correction, clocking
-     - 920
+     - strobe capture, FIFO, I/Q correction, reset synchronizers, CORDIC pre-rotation and iterations 0 to 2, and the CORDIC's sample and flags through iteration 3
+     - 1,260
    * - g2
-     - SPI and registers, CORDIC
-     - 930
+     - SPI and registers, the rest of the CORDIC and its rounding, unwrap phase difference, residual, slip check and scaled residual
+     - 1,255
    * - g1
-     - moments, unwrap, store input stage
-     - 930
+     - moments, unwrap from the step through the time loop to the partial products of the bin scaling
+     - 1,261
    * - g0
-     - rest of the store, readout, MBIST
-     - 940
+     - final adds and output of the bin scaling, store with its input stage, MBIST, readout, ``rd_clk`` divider
+     - 1,230
 
-Chains are then about 465 flops, so a load at 25 MHz takes 18.8 µs, and the
-longest is 2% longer than the shortest against the 5% limit. The unit
-estimates put the SPI, registers and CORDIC at about 1,010 flops, which
-would make g2's chains 10% longer than g3's. The cut is therefore redone
-from the synthesized flop counts, moving CORDIC stages (76 flops each for x, y, z, the sample and two flags)
-across the g2 to g1 boundary as needed, and the floorplan and scan check
-holds the result to 5%.
+The cut follows the synthesized flop counts. ``tbc_cordic`` runs its
+leading ``HEAD_STAGES`` register levels on a head clock, and the sample
+with its two flags, which only passes through, has its own
+``SAMPLE_HEAD_STAGES``. ``tbc_unwrap`` runs its leading ``HEAD_STAGES``
+stages on a head clock and its trailing ``TAIL_STAGES`` on a tail clock, and
+each unwrap shadow runs on the clock of the stage that uses it. ``tbc_core``
+sets the cut in ``CORDIC_HEAD_STAGES`` (4), ``CORDIC_SAMPLE_HEAD_STAGES``
+(5), ``UNWRAP_HEAD_STAGES`` (3) and ``UNWRAP_TAIL_STAGES`` (3). A CORDIC
+level is 57 to 76 flops, its sample and flags 16, and an unwrap stage 34 to
+204, so the cut is redone whenever the design changes. Chains are 615 to 631
+flops, so a load at 25 MHz takes 25.2 µs, and the longest is 2.5% longer
+than the shortest against the 5% limit, which the floorplan and scan check
+holds.
 
 The MBIST runs March C- (ten operations per word) with a solid and a
 checkerboard background on all eight banks in parallel, which takes
@@ -804,8 +836,11 @@ macro's slow Liberty tables.
 The readout port registers run on the divided clock's inverse, so data
 leaves half a readout period before the ``rd_clk`` rising edge at which the
 receiver samples. Their clock tree and the ``rd_clk`` divider sit beside the
-east pads. Multicycle and false paths inside one clock are avoided, and any
-that remain need a proof or a testbench assertion.
+east pads. ``rd_clk`` leaves the core through a ``tbc_test_mux`` like the
+one on each data pin, with ``test_mode`` as select and 0 on its test input,
+so that the divider flop to pad path and the port register to pad path pass
+the same cells. Multicycle and false paths inside one clock are avoided, and
+any that remain need a proof or a testbench assertion.
 
 Verification
 ============
@@ -826,7 +861,7 @@ what it is meant to. The model tests run with
    * - ``test_dr2_no_drift``
      - 2^20 strobes at M = 66, N = 511: t equals n·D modulo Nf at every strobe, returns to 0 every 261,632 strobes, the bins repeat with that period, and with phase noise t carries M·(e_n − e_0) only
    * - ``test_dr9_angle_error``
-     - CORDIC angle error within the bound above, and below 2 LSB at full scale
+     - CORDIC angle error within the bound above, and below 6 LSB at full scale
    * - ``test_dr1_low_negative_residual_near_zero``
      - D of 0.004 units with negative residuals at t near 0: t folds to just below Nf (bin 4,095) and equals the exact modulo over 5,000 strobes
    * - ``test_dr1_high_positive_residual``

@@ -143,8 +143,8 @@ class Case:
 
     # reference result
 
-    def run(self):
-        chip = tbc.Chip()
+    def run(self, iterations=tbc.CORDIC_ITERATIONS):
+        chip = tbc.Chip(iterations)
         for addr, value in self.config():
             chip.write(addr, value)
         chip.write(tbc.COMMAND, tbc.COMMAND_ARM)

@@ -13,6 +13,7 @@ COUNT_BITS = 24
 SUM_BITS = 40
 MOMENT_BITS = 48
 COUNT_MAX = (1 << COUNT_BITS) - 1
+CORDIC_ITERATIONS = 12
 
 
 def wrap(value, bits):
@@ -57,7 +58,7 @@ def angle_table(iterations):
     return _angle_tables[iterations]
 
 
-def cordic(x, y, iterations=16):
+def cordic(x, y, iterations=CORDIC_ITERATIONS):
     table = angle_table(iterations)
     angle_mask = (1 << ANGLE_BITS) - 1
 
@@ -286,7 +287,7 @@ class Chip:
     notion of pipeline latency. Clear, readout and MBIST complete at once.
     """
 
-    def __init__(self, iterations=16):
+    def __init__(self, iterations=CORDIC_ITERATIONS):
         self.iterations = iterations
         self.reset()
 

@@ -206,8 +206,12 @@ class BinMappingTest(unittest.TestCase):
 class CordicTest(unittest.TestCase):
 
     def test_dr9_angle_error(self):
-        iterations = 16
+        # at 12 iterations the angle left after the last micro-rotation,
+        # atan(2^-11), is 5.1 LSB alone and sets the full-scale figure
+        iterations = tbc.CORDIC_ITERATIONS
+        self.assertEqual(iterations, 12)
         full_scale = 2047
+        full_scale_limit = 6.0
         for amplitude in (2047, 1500, 1000, 600, 350, 204.7):
             radius = 16 * (amplitude - 0.71)
             bound = angle_error_bound(iterations, radius)
@@ -223,7 +227,7 @@ class CordicTest(unittest.TestCase):
                 worst = max(worst, abs(error))
             self.assertLessEqual(worst, bound, (amplitude, worst, bound))
             if amplitude == full_scale:
-                self.assertLess(worst, 2.0)
+                self.assertLess(worst, full_scale_limit)
         self.assertLess(angle_error_bound(iterations, 16 * 204), 40)
 
 

@@ -1,6 +1,9 @@
 module tbc_cordic #(
-  parameter int ITERATIONS = 16
+  parameter int ITERATIONS = 12,
+  parameter int HEAD_STAGES = 1,
+  parameter int SAMPLE_HEAD_STAGES = HEAD_STAGES
 ) (
+  input  logic        clk_head,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -14,7 +17,7 @@ module tbc_cordic #(
   output logic [15:0] out_phase
 );
 
-  localparam int STAGES = (ITERATIONS + 1) / 2;
+  localparam int LEVELS = ITERATIONS + 2;
   localparam logic [19:0] HALF_TURN = 20'h80000;
   localparam logic [19:0] ROUNDING = 20'd8;
 
@@ -44,138 +47,154 @@ module tbc_cordic #(
     endcase
   endfunction
 
-  // angle of one stage for its two directions (bit set: y was negative) plus a constant,
-  // with a constant in every branch, which leaves a 4:1 mux
-  function automatic logic [19:0] stage_angle(input int stage, input logic [1:0] direction,
-                                              input logic [19:0] constant);
-    logic [19:0] first_angle;
-    logic [19:0] second_angle;
-    first_angle = angle(2 * stage);
-    second_angle = 2 * stage + 1 < ITERATIONS ? angle(2 * stage + 1) : '0;
-    case (direction)
-      2'b00: stage_angle = constant + first_angle + second_angle;
-      2'b01: stage_angle = constant - first_angle + second_angle;
-      2'b10: stage_angle = constant + first_angle - second_angle;
-      default: stage_angle = constant - first_angle - second_angle;
-    endcase
-  endfunction
-
-  logic signed [19:0] x_stage [STAGES];
-  logic signed [19:0] y_stage [STAGES];
-  logic [19:0]        z_stage [STAGES+1];
-  logic [1:0]         direction_stage [1:STAGES];
-  logic               valid_stage [STAGES+1];
-  logic               first_stage [STAGES+1];
-  logic [13:0]        sample_stage [STAGES+1];
+  logic               level_clk [LEVELS];
+  logic               sample_clk [LEVELS];
+  logic signed [19:0] x_level [ITERATIONS];
+  logic signed [19:0] y_level [ITERATIONS];
+  logic [19:0]        z_level [ITERATIONS+1];
+  logic               valid_level [ITERATIONS+1];
+  logic               first_level [ITERATIONS+1];
+  logic [13:0]        sample_level [ITERATIONS+1];
 
   logic signed [19:0] x_input;
   logic signed [19:0] y_input;
-  logic [19:0]        z_final;
+  logic signed [19:0] x_start;
+  logic signed [19:0] y_start;
+  logic [19:0]        z_start;
+  logic               valid_start;
+  logic               first_start;
+  logic [13:0]        sample_start;
+
+  // register levels, the first HEAD_STAGES on the head clock
+  // Level 0 is the pre-rotation, level i+1 the result of iteration i and the
+  // last level the rounded phase. The head clock belongs to the scan group
+  // upstream, so moving the split only moves flops between groups. The
+  // sample and its flags only pass through, and their own split tunes the
+  // groups more finely.
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    if (level < HEAD_STAGES) begin : g_head
+      assign level_clk[level] = clk_head;
+    end else begin : g_tail
+      assign level_clk[level] = clk;
+    end
+
+    if (level < SAMPLE_HEAD_STAGES) begin : g_sample_head
+      assign sample_clk[level] = clk_head;
+    end else begin : g_sample_tail
+      assign sample_clk[level] = clk;
+    end
+  end
 
   // pre-rotation into the right half plane
   assign x_input = 20'(signed'(in_x));
   assign y_input = 20'(signed'(in_y));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge level_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      x_stage[0] <= '0;
-      y_stage[0] <= '0;
-      z_stage[0] <= '0;
-      valid_stage[0] <= 1'b0;
-      first_stage[0] <= 1'b0;
-      sample_stage[0] <= '0;
+      x_start <= '0;
+      y_start <= '0;
+      z_start <= '0;
     end else begin
-      x_stage[0] <= in_x[17] ? -x_input : x_input;
-      y_stage[0] <= in_x[17] ? -y_input : y_input;
-      z_stage[0] <= in_x[17] ? HALF_TURN : '0;
-      valid_stage[0] <= in_valid;
-      first_stage[0] <= in_valid & in_first;
-      sample_stage[0] <= in_sample;
+      x_start <= in_x[17] ? -x_input : x_input;
+      y_start <= in_x[17] ? -y_input : y_input;
+      z_start <= in_x[17] ? HALF_TURN : '0;
     end
   end
 
-  // two rotations per stage
-  // the angle lags one stage behind x and y and adds the directions registered by the
-  // stage before, which keeps it to one add
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    localparam int FIRST = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
+  always_ff @(posedge sample_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_start <= 1'b0;
+      first_start <= 1'b0;
+      sample_start <= '0;
+    end else begin
+      valid_start <= in_valid;
+      first_start <= in_valid & in_first;
+      sample_start <= in_sample;
+    end
+  end
 
-    logic        direction_first;
-    logic        direction_second;
-    logic [19:0] z_next;
+  assign x_level[0] = x_start;
+  assign y_level[0] = y_start;
+  assign z_level[0] = z_start;
+  assign valid_level[0] = valid_start;
+  assign first_level[0] = first_start;
+  assign sample_level[0] = sample_start;
 
-    assign direction_first = y_stage[stage][19];
+  // one rotation per stage, so that each stage holds a single add
+  for (genvar stage = 0; stage < ITERATIONS; stage++) begin : g_stage
+    logic               direction;
+    logic [19:0]        z;
+    logic               valid;
+    logic               first;
+    logic [13:0]        sample;
 
-    if (stage < STAGES - 1) begin : g_rotate
-      logic signed [19:0] x_middle;
-      logic signed [19:0] y_middle;
+    assign direction = y_level[stage][19];
 
-      assign x_middle = direction_first ? x_stage[stage] - (y_stage[stage] >>> FIRST)
-                                        : x_stage[stage] + (y_stage[stage] >>> FIRST);
-      assign y_middle = direction_first ? y_stage[stage] + (x_stage[stage] >>> FIRST)
-                                        : y_stage[stage] - (x_stage[stage] >>> FIRST);
-      assign direction_second = y_middle[19];
+    if (stage < ITERATIONS - 1) begin : g_rotate
+      logic signed [19:0] x;
+      logic signed [19:0] y;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge level_clk[stage+1] or negedge rst_n) begin
         if (!rst_n) begin
-          x_stage[stage+1] <= '0;
-          y_stage[stage+1] <= '0;
-        end else if (direction_second) begin
-          x_stage[stage+1] <= x_middle - (y_middle >>> SECOND);
-          y_stage[stage+1] <= y_middle + (x_middle >>> SECOND);
+          x <= '0;
+          y <= '0;
+        end else if (direction) begin
+          x <= x_level[stage] - (y_level[stage] >>> stage);
+          y <= y_level[stage] + (x_level[stage] >>> stage);
         end else begin
-          x_stage[stage+1] <= x_middle + (y_middle >>> SECOND);
-          y_stage[stage+1] <= y_middle - (x_middle >>> SECOND);
+          x <= x_level[stage] + (y_level[stage] >>> stage);
+          y <= y_level[stage] - (x_level[stage] >>> stage);
         end
       end
-    end else if (SECOND < ITERATIONS) begin : g_last_pair
-      logic signed [19:0] y_middle;
 
-      assign y_middle = direction_first ? y_stage[stage] + (x_stage[stage] >>> FIRST)
-                                        : y_stage[stage] - (x_stage[stage] >>> FIRST);
-      assign direction_second = y_middle < 20'sd0;
-    end else begin : g_last_single
-      assign direction_second = 1'b0;
+      assign x_level[stage+1] = x;
+      assign y_level[stage+1] = y;
     end
 
-    if (stage == 0) begin : g_angle_start
-      assign z_next = z_stage[stage];
-    end else begin : g_angle_step
-      assign z_next = z_stage[stage] + stage_angle(stage - 1, direction_stage[stage], '0);
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge level_clk[stage+1] or negedge rst_n) begin
       if (!rst_n) begin
-        z_stage[stage+1] <= '0;
-        direction_stage[stage+1] <= '0;
-        valid_stage[stage+1] <= 1'b0;
-        first_stage[stage+1] <= 1'b0;
-        sample_stage[stage+1] <= '0;
+        z <= '0;
       end else begin
-        z_stage[stage+1] <= z_next;
-        direction_stage[stage+1] <= {direction_second, direction_first};
-        valid_stage[stage+1] <= valid_stage[stage];
-        first_stage[stage+1] <= first_stage[stage];
-        sample_stage[stage+1] <= sample_stage[stage];
+        z <= direction ? z_level[stage] - angle(stage) : z_level[stage] + angle(stage);
       end
+    end
+
+    always_ff @(posedge sample_clk[stage+1] or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        first <= 1'b0;
+        sample <= '0;
+      end else begin
+        valid <= valid_level[stage];
+        first <= first_level[stage];
+        sample <= sample_level[stage];
+      end
+    end
+
+    assign z_level[stage+1] = z;
+    assign valid_level[stage+1] = valid;
+    assign first_level[stage+1] = first;
+    assign sample_level[stage+1] = sample;
+  end
+
+  // rounding to 16 bits
+  always_ff @(posedge level_clk[LEVELS-1] or negedge rst_n) begin
+    if (!rst_n) begin
+      out_phase <= '0;
+    end else begin
+      out_phase <= 16'((z_level[ITERATIONS] + ROUNDING) >> 4);
     end
   end
 
-  // last angle step with rounding to 16 bits
-  assign z_final = z_stage[STAGES] + stage_angle(STAGES - 1, direction_stage[STAGES], ROUNDING);
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk[LEVELS-1] or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_sample <= '0;
-      out_phase <= '0;
     end else begin
-      out_valid <= valid_stage[STAGES];
-      out_first <= first_stage[STAGES];
-      out_sample <= sample_stage[STAGES];
-      out_phase <= 16'(z_final >> 4);
+      out_valid <= valid_level[ITERATIONS];
+      out_first <= first_level[ITERATIONS];
+      out_sample <= sample_level[ITERATIONS];
     end
   end
 

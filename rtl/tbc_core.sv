@@ -19,7 +19,13 @@ module tbc_core (
   output logic [7:0]  rd_data
 );
 
-  localparam int CORDIC_ITERATIONS = 16;
+  localparam int CORDIC_ITERATIONS = 12;
+
+  // scan group cut, chosen from the synthesized flop counts
+  localparam int CORDIC_HEAD_STAGES = 4;
+  localparam int CORDIC_SAMPLE_HEAD_STAGES = 5;
+  localparam int UNWRAP_HEAD_STAGES = 3;
+  localparam int UNWRAP_TAIL_STAGES = 3;
 
   // clocks
   logic clk_g0;
@@ -30,6 +36,7 @@ module tbc_core (
   logic clk_spi;
   logic clk_port;
   logic rd_phase;
+  logic rd_clk_divider;
 
   // resets
   logic core_rst_n;
@@ -39,6 +46,7 @@ module tbc_core (
 
   // register settings and commands
   logic        soft_reset;
+  logic        shadow_load;
   logic        arm_req;
   logic        readout_req;
   logic        mbist_req;
@@ -148,7 +156,7 @@ module tbc_core (
     .clk_strobe     (clk_strobe),
     .clk_spi        (clk_spi),
     .clk_port       (clk_port),
-    .rd_clk         (rd_clk),
+    .rd_clk         (rd_clk_divider),
     .rd_phase       (rd_phase)
   );
 
@@ -216,6 +224,7 @@ module tbc_core (
     .mbist_req         (mbist_req),
     .snapshot          (snapshot),
     .soft_reset        (soft_reset),
+    .shadow_load       (shadow_load),
     .strobe_target     (strobe_target),
     .offset_i          (offset_i),
     .offset_q          (offset_q),
@@ -271,7 +280,7 @@ module tbc_core (
   tbc_iq_correct u_iq_correct (
     .clk          (clk_g3),
     .rst_n        (acq_rst_n),
-    .settings_load(arm_accept),
+    .settings_load(shadow_load),
     .offset_i     (offset_i),
     .offset_q     (offset_q),
     .coef_a       (coef_a),
@@ -305,8 +314,11 @@ module tbc_core (
   );
 
   tbc_cordic #(
-    .ITERATIONS(CORDIC_ITERATIONS)
+    .ITERATIONS        (CORDIC_ITERATIONS),
+    .HEAD_STAGES       (CORDIC_HEAD_STAGES),
+    .SAMPLE_HEAD_STAGES(CORDIC_SAMPLE_HEAD_STAGES)
   ) u_cordic (
+    .clk_head  (clk_g3),
     .clk       (clk_g2),
     .rst_n     (acq_rst_n),
     .in_valid  (iq_valid),
@@ -320,10 +332,15 @@ module tbc_core (
     .out_phase (cordic_phase)
   );
 
-  tbc_unwrap u_unwrap (
+  tbc_unwrap #(
+    .HEAD_STAGES(UNWRAP_HEAD_STAGES),
+    .TAIL_STAGES(UNWRAP_TAIL_STAGES)
+  ) u_unwrap (
+    .clk_head     (clk_g2),
     .clk          (clk_g1),
+    .clk_tail     (clk_g0),
     .rst_n        (acq_rst_n),
-    .settings_load(arm_accept),
+    .settings_load(shadow_load),
     .period_m     (period_m),
     .period_n     (period_n),
     .phase_step   (phase_step),
@@ -344,7 +361,6 @@ module tbc_core (
   // store, mbist and readout
   tbc_store u_store (
     .clk            (clk_g0),
-    .clk_in         (clk_g1),
     .rst_n          (core_rst_n),
     .in_valid       (unwrap_valid),
     .in_bin         (unwrap_bin),
@@ -410,6 +426,14 @@ module tbc_core (
   );
 
   assign done = store_done;
+
+  // rd_clk passes the same cell as the data pins, so that clock and data leave the core matched
+  tbc_test_mux u_mux_rd_clk (
+    .a0    (rd_clk_divider),
+    .a1    (1'b0),
+    .select(test_mode),
+    .y     (rd_clk)
+  );
 
   // readout data pins carry the scan chain ends in test mode
   tbc_test_mux u_mux_rd_data0 (

@@ -35,9 +35,11 @@ module tbc_iq_correct (
   logic signed [15:0] coef_a_shadow;
   logic signed [15:0] coef_b_shadow;
   logic signed [15:0] coef_c_shadow;
-  logic signed [11:0] offset_i_used;
-  logic signed [11:0] offset_q_used;
   logic               first_pending;
+  logic signed [12:0] diff_i_shadow;
+  logic signed [12:0] diff_q_shadow;
+  logic signed [12:0] diff_i_loaded;
+  logic signed [12:0] diff_q_loaded;
 
   logic               valid_offset;
   logic               first_offset;
@@ -71,8 +73,12 @@ module tbc_iq_correct (
 
   // a strobe that enters with settings_load takes the new offsets here and meets the
   // new coefficients a cycle later, so it already counts as the first strobe
-  assign offset_i_used = settings_load ? offset_i : offset_i_shadow;
-  assign offset_q_used = settings_load ? offset_q : offset_q_shadow;
+  // Both differences are formed and settings_load only selects between them,
+  // which leaves its path the slack for the shift-mode hold delay it needs.
+  assign diff_i_shadow = 13'(signed'(in_i)) - 13'(offset_i_shadow);
+  assign diff_q_shadow = 13'(signed'(in_q)) - 13'(offset_q_shadow);
+  assign diff_i_loaded = 13'(signed'(in_i)) - 13'(signed'(offset_i));
+  assign diff_q_loaded = 13'(signed'(in_q)) - 13'(signed'(offset_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,8 +100,8 @@ module tbc_iq_correct (
       valid_offset <= in_valid;
       first_offset <= in_valid & (first_pending | settings_load);
       sample_offset <= in_sample;
-      diff_i <= 13'(signed'(in_i)) - 13'(offset_i_used);
-      diff_q <= 13'(signed'(in_q)) - 13'(offset_q_used);
+      diff_i <= settings_load ? diff_i_loaded : diff_i_shadow;
+      diff_q <= settings_load ? diff_q_loaded : diff_q_shadow;
     end
   end
 

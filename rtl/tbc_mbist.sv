@@ -58,6 +58,9 @@ module tbc_mbist (
   logic        compare2_checker;
   logic [63:0] compare_expect;
   logic [7:0]  mismatch;
+  logic        compare3_valid;
+  logic [8:0]  compare3_addr;
+  logic [7:0]  compare3_mismatch;
 
   logic [63:0] din_background;
   logic [63:0] compare_background;
@@ -141,7 +144,7 @@ module tbc_mbist (
           bist_en <= 1'b0;
         end
         PHASE_DRAIN: begin
-          if (!compare1_valid && !compare2_valid) begin
+          if (!compare1_valid && !compare2_valid && !compare3_valid) begin
             phase <= PHASE_IDLE;
             busy <= 1'b0;
             done_pulse <= 1'b1;
@@ -178,7 +181,7 @@ module tbc_mbist (
   assign din_background = op_checker_q ? (bist_addr[0] ? PATTERN_ODD : PATTERN_EVEN) : 64'd0;
   assign bist_din = din_background ^ {64{op_bit_q}};
 
-  // compare pipeline, read on edge t, captured on t+1, compared on t+2
+  // compare pipeline, read on edge t, captured on t+1, compared on t+2, recorded on t+3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare1_valid <= 1'b0;
@@ -210,6 +213,19 @@ module tbc_mbist (
     end
   end
 
+  // the capture registers lie in the channels across the die, so the compare has a cycle of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare3_valid <= 1'b0;
+      compare3_addr <= '0;
+      compare3_mismatch <= '0;
+    end else begin
+      compare3_valid <= compare2_valid;
+      compare3_addr <= compare2_addr;
+      compare3_mismatch <= mismatch;
+    end
+  end
+
   // results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,14 +240,14 @@ module tbc_mbist (
         bank_fail <= '0;
         fail_addr <= '0;
       end else begin
-        if ((phase == PHASE_DRAIN) && !compare1_valid && !compare2_valid) begin
+        if ((phase == PHASE_DRAIN) && !compare1_valid && !compare2_valid && !compare3_valid) begin
           result_valid <= 1'b1;
           result_pass <= ~|bank_fail;
         end
         for (int bank = 0; bank < 8; bank++) begin
-          if (mismatch[bank] && !bank_fail[bank]) begin
+          if (compare3_mismatch[bank] && !bank_fail[bank]) begin
             bank_fail[bank] <= 1'b1;
-            fail_addr[bank*9 +: 9] <= compare2_addr;
+            fail_addr[bank*9 +: 9] <= compare3_addr;
           end
         end
       end

@@ -19,14 +19,25 @@ module tbc_moments (
   logic signed [11:0] i_input;
   logic signed [11:0] q_input;
 
-  logic               valid_product;
+  logic               valid_operand;
+  logic               snapshot_operand;
+  logic signed [11:0] i_operand;
+  logic signed [11:0] q_operand;
+
   logic               snapshot_product;
   logic signed [11:0] i_product;
   logic signed [11:0] q_product;
+  logic signed [17:0] product_ii_high;
+  logic signed [17:0] product_ii_low;
+  logic signed [17:0] product_qq_high;
+  logic signed [17:0] product_qq_low;
+  logic signed [17:0] product_iq_high;
+  logic signed [17:0] product_iq_low;
   logic signed [23:0] product_ii;
   logic signed [23:0] product_qq;
   logic signed [23:0] product_iq;
 
+  logic               window_open;
   logic               accept;
   logic [23:0]        count_next;
   logic [47:0]        sum_i_next;
@@ -56,24 +67,65 @@ module tbc_moments (
     end
   end
 
-  // squares and cross product
+  // multiplier operands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_product <= 1'b0;
+      valid_operand <= 1'b0;
+      snapshot_operand <= 1'b0;
+      i_operand <= '0;
+      q_operand <= '0;
+    end else begin
+      valid_operand <= valid_input;
+      snapshot_operand <= snapshot_input;
+      i_operand <= i_input;
+      q_operand <= q_input;
+    end
+  end
+
+  // squares and cross product, each by the signed upper and the unsigned lower six bits
+  // of its second factor
+  // The two halves are added only in the accumulators, as a third operand of
+  // their add, which leaves each multiplier a six-bit factor and a short
+  // final add.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       snapshot_product <= 1'b0;
       i_product <= '0;
       q_product <= '0;
-      product_ii <= '0;
-      product_qq <= '0;
-      product_iq <= '0;
+      product_ii_high <= '0;
+      product_ii_low <= '0;
+      product_qq_high <= '0;
+      product_qq_low <= '0;
+      product_iq_high <= '0;
+      product_iq_low <= '0;
     end else begin
-      valid_product <= valid_input;
-      snapshot_product <= snapshot_input;
-      i_product <= i_input;
-      q_product <= q_input;
-      product_ii <= 24'(i_input) * 24'(i_input);
-      product_qq <= 24'(q_input) * 24'(q_input);
-      product_iq <= 24'(i_input) * 24'(q_input);
+      snapshot_product <= snapshot_operand;
+      i_product <= i_operand;
+      q_product <= q_operand;
+      product_ii_high <= i_operand * signed'(i_operand[11:6]);
+      product_ii_low <= i_operand * signed'({1'b0, i_operand[5:0]});
+      product_qq_high <= q_operand * signed'(q_operand[11:6]);
+      product_qq_low <= q_operand * signed'({1'b0, q_operand[5:0]});
+      product_iq_high <= i_operand * signed'(q_operand[11:6]);
+      product_iq_low <= i_operand * signed'({1'b0, q_operand[5:0]});
+    end
+  end
+
+  assign product_ii = (24'(product_ii_high) <<< 6) + 24'(product_ii_low);
+  assign product_qq = (24'(product_qq_high) <<< 6) + 24'(product_qq_low);
+  assign product_iq = (24'(product_iq_high) <<< 6) + 24'(product_iq_low);
+
+  // window check, one cycle ahead of the accumulators
+  // Strobes come at most every other cycle, so the count seen here is final
+  // for the next strobe unless a snapshot in this cycle clears it. Deciding
+  // here lets the wide enable start from a register.
+  assign window_open = snapshot_product ? window != '0 : count_accumulator < window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= valid_operand & (snapshot_operand ? window != '0 : window_open);
     end
   end
 
@@ -82,10 +134,12 @@ module tbc_moments (
   assign count_next = snapshot_product ? 24'd1 : count_accumulator + 1'b1;
   assign sum_i_next = snapshot_product ? 48'(i_product) : sum_i_accumulator + 48'(i_product);
   assign sum_q_next = snapshot_product ? 48'(q_product) : sum_q_accumulator + 48'(q_product);
-  assign sum_ii_next = snapshot_product ? 48'(product_ii) : sum_ii_accumulator + 48'(product_ii);
-  assign sum_qq_next = snapshot_product ? 48'(product_qq) : sum_qq_accumulator + 48'(product_qq);
-  assign sum_iq_next = snapshot_product ? 48'(product_iq) : sum_iq_accumulator + 48'(product_iq);
-  assign accept = valid_product & (snapshot_product ? window != '0 : count_accumulator < window);
+  assign sum_ii_next = snapshot_product ? 48'(product_ii)
+                       : sum_ii_accumulator + (48'(product_ii_high) <<< 6) + 48'(product_ii_low);
+  assign sum_qq_next = snapshot_product ? 48'(product_qq)
+                       : sum_qq_accumulator + (48'(product_qq_high) <<< 6) + 48'(product_qq_low);
+  assign sum_iq_next = snapshot_product ? 48'(product_iq)
+                       : sum_iq_accumulator + (48'(product_iq_high) <<< 6) + 48'(product_iq_low);
 
   // accumulators
   always_ff @(posedge clk or negedge rst_n) begin

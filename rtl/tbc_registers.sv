@@ -21,6 +21,7 @@ module tbc_registers (
   output logic        mbist_req,
   output logic        snapshot,
   output logic        soft_reset,
+  output logic        shadow_load,
 
   // settings
   output logic [23:0] strobe_target,
@@ -247,6 +248,20 @@ module tbc_registers (
       mbist_req <= command_write & wr_data[2];
       snapshot <= command_write & wr_data[3];
       clear_status <= command_write & wr_data[4];
+    end
+  end
+
+  // shadow load for the datapath
+  // The store accepts an arm in idle without a soft reset, and this register
+  // makes the same decision from the same signals, so it pulses with the
+  // store's arm_accept. Taken from here, the load reaches the I/Q correction
+  // and the unwrap from the registers' scan group instead of coming back
+  // from the store's, the last one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_load <= 1'b0;
+    end else begin
+      shadow_load <= arm_req & (store_state == 3'd0) & ~soft_reset;
     end
   end
 

@@ -1,4 +1,6 @@
-module tbc_sram_bank (
+module tbc_sram_bank #(
+  parameter bit PAIR_MERGE = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -15,13 +17,19 @@ module tbc_sram_bank (
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din,
-  output logic [63:0] dout_q
+  input  logic        select_next,
+  input  logic [63:0] upper_word,
+  output logic [63:0] dout_q,
+  output logic [63:0] mux_word
 );
 
   logic        macro_men;
   logic        macro_bist_men;
   logic [63:0] macro_dout;
   logic        capture_clk;
+  logic        select;
+  logic        select_inverse;
+  logic [63:0] selected;
 
   // no bank access in test mode
   assign macro_men = men & ~test_mode;
@@ -63,6 +71,29 @@ module tbc_sram_bank (
     end else begin
       dout_q <= macro_dout;
     end
+  end
+
+  // bank select and the first level of the bank mux, beside the capture register
+  // The select is registered twice, once for each half of the word along the
+  // channel, and the second copy is held inverted, or synthesis would merge
+  // the two. The lower bank of a facing pair also takes in the upper one's
+  // word, so only one word per pair leaves the channel.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= 1'b0;
+      select_inverse <= 1'b1;
+    end else begin
+      select <= select_next;
+      select_inverse <= ~select_next;
+    end
+  end
+
+  assign selected = dout_q & {{32{~select_inverse}}, {32{select}}};
+
+  if (PAIR_MERGE) begin : g_pair
+    assign mux_word = upper_word | selected;
+  end else begin : g_single
+    assign mux_word = selected;
   end
 
 endmodule

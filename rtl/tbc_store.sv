@@ -1,6 +1,5 @@
 module tbc_store (
   input  logic             clk,
-  input  logic             clk_in,
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [11:0]      in_bin,
@@ -86,9 +85,12 @@ module tbc_store (
   logic        merge_strobe;
   logic        merge_record;
   logic        merge_forward;
+  logic [7:0]  select_next;
   logic [2:0]  merge_bank;
   logic [8:0]  merge_word;
   logic [13:0] merge_sample;
+  logic [63:0] upper_word [4];
+  logic [63:0] pair_word [4];
   logic [63:0] merge_read;
   logic [63:0] merge_old;
   logic        merge_saturated;
@@ -96,10 +98,9 @@ module tbc_store (
   logic [25:0] merge_high_up;
   logic [25:0] merge_high_down;
   logic [25:0] merge_high_old;
-  logic [1:0]  merge_step;
+  logic [25:0] merge_high_carry;
+  logic [25:0] merge_high_plain;
   logic [25:0] merge_high;
-  logic        step_carry;
-  logic        step_borrow;
   logic [39:0] merge_sum;
   logic [23:0] merge_count;
   logic [63:0] merge_update;
@@ -134,7 +135,7 @@ module tbc_store (
   // A strobe that would reach the bank on an odd edge is held here for one
   // cycle. Strobes are at least two cycles apart, so the hold never collides
   // with the next arrival.
-  always_ff @(posedge clk_in or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_valid <= 1'b0;
       align_pending <= 1'b0;
@@ -159,7 +160,6 @@ module tbc_store (
   assign abort_active = acq_abort & ((state == STATE_CLEAR) | (state == STATE_ACQUIRE));
 
   // mode conditions
-  assign target_reached = accepted_count == target_shadow;
   assign pipe_empty = ~capture_strobe & ~merge_strobe & ~write_valid;
   assign clear_start = (state == STATE_CLEAR) & ~clear_run & pipe_empty & next_edge_odd;
   assign clear_finish = clear_run & (clear_word == 9'd511);
@@ -173,10 +173,25 @@ module tbc_store (
 
   // read slot
   assign accept = align_valid & (state == STATE_ACQUIRE) & ~target_reached & ~acq_abort;
-  assign record_issue = (state == STATE_READOUT) & ~record_last_issued & ~record_busy & next_edge_even & ~bank_block;
   assign read_any = accept | record_issue;
   assign read_bin = (state == STATE_READOUT) ? record_bin : align_bin;
   assign forward_match = merge_strobe & (merge_bank == align_bin[2:0]) & (merge_word == align_bin[11:3]);
+
+  // read slot decisions a cycle ahead
+  // Both start the bank enables, which must reach all eight banks well before
+  // the edge. Accepted strobes and record reads are at least two cycles
+  // apart, so a count or busy flag that changes in this cycle cannot meet a
+  // read in the next one. A record read may start two cycles later than it
+  // could, which the eight bytes of the record before it cover.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_reached <= 1'b0;
+      record_issue <= 1'b0;
+    end else begin
+      target_reached <= accepted_count == target_shadow;
+      record_issue <= (state == STATE_READOUT) & ~record_last_issued & ~record_busy & next_edge_odd & ~bank_block;
+    end
+  end
 
   // mode machine
   always_ff @(posedge clk or negedge rst_n) begin
@@ -298,8 +313,8 @@ module tbc_store (
     end else begin
       merge_strobe <= capture_strobe;
       merge_record <= capture_record;
+      merge_forward <= (capture_strobe | capture_record) & capture_forward;
       if (capture_strobe | capture_record) begin
-        merge_forward <= capture_forward;
         merge_bank <= capture_bank;
         merge_word <= capture_word;
         merge_sample <= capture_sample;
@@ -307,45 +322,46 @@ module tbc_store (
     end
   end
 
-  // bank mux, forwarding and accumulate
+  // one-hot bank select
+  // Each bank registers its own select bit in its channel, where it drives
+  // only that bank's 64 gates. One encoded select fanned out to all eight
+  // banks across the die cost more than the whole adder.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_select
+    assign select_next[bank] = (capture_strobe | capture_record) & ~capture_forward & (capture_bank == 3'(bank));
+  end
+
+  // bank mux as and-or, merged in each channel and then across the channels
   // A strobe read on the edge before the previous strobe's write sees the
   // old word, so it takes the result register instead.
-  assign merge_read = bank_dout[merge_bank*64 +: 64];
-  assign merge_old = merge_forward ? result : merge_read;
+  assign merge_read = (pair_word[0] | pair_word[1]) | (pair_word[2] | pair_word[3]);
+  assign merge_old = merge_read | (result & {64{merge_forward}});
   assign merge_saturated = &merge_old[23:0];
   assign merge_count = merge_old[23:0] + 24'd1;
 
   // 40-bit sum as a 14-bit add and a step of the upper 26 bits
   // The sample is 14 bits wide, so the upper bits of the sum can only move by
   // -1, 0 or +1. Both steps are formed beside the low add, which keeps the
-  // carry chain at 14 bits. They are written as prefix terms because an
-  // increment and a decrement behind one mux are merged back into a single
-  // adder by resource sharing.
+  // carry chain at 14 bits. They are written as prefix terms, each bit with
+  // its own reduction of the bits below, because an increment and a
+  // decrement behind one mux are merged back into a single adder by resource
+  // sharing. The sample's sign picks both candidates early, so the carry of
+  // the low add meets a single mux.
   assign merge_low = {1'b0, merge_old[37:24]} + {1'b0, merge_sample};
   assign merge_high_old = merge_old[63:38];
-  assign merge_step = {merge_low[14], merge_sample[13]};
 
   always_comb begin
-    step_carry = 1'b1;
-    step_borrow = 1'b1;
     for (int position = 0; position < 26; position++) begin
-      merge_high_up[position] = merge_high_old[position] ^ step_carry;
-      merge_high_down[position] = merge_high_old[position] ^ step_borrow;
-      step_carry = step_carry & merge_high_old[position];
-      step_borrow = step_borrow & ~merge_high_old[position];
+      merge_high_up[position] = merge_high_old[position] ^ (&(merge_high_old | ~26'((1 << position) - 1)));
+      merge_high_down[position] = merge_high_old[position] ^ (&(~merge_high_old | ~26'((1 << position) - 1)));
     end
   end
 
-  always_comb begin
-    case (merge_step)
-      2'b10: merge_high = merge_high_up;
-      2'b01: merge_high = merge_high_down;
-      default: merge_high = merge_high_old;
-    endcase
-  end
+  assign merge_high_carry = merge_sample[13] ? merge_high_old : merge_high_up;
+  assign merge_high_plain = merge_sample[13] ? merge_high_down : merge_high_old;
+  assign merge_high = merge_low[14] ? merge_high_carry : merge_high_plain;
 
   assign merge_sum = {merge_high, merge_low[13:0]};
-  assign merge_update = merge_saturated ? merge_old : {merge_sum, merge_count};
+  assign merge_update = (merge_saturated | merge_record) ? merge_old : {merge_sum, merge_count};
 
   // result register and write stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -355,9 +371,7 @@ module tbc_store (
       write_bank <= '0;
       write_word <= '0;
     end else begin
-      if (merge_record) begin
-        result <= merge_read;
-      end else if (merge_strobe) begin
+      if (merge_strobe | merge_record) begin
         result <= merge_update;
       end
       write_valid <= merge_strobe;
@@ -369,6 +383,8 @@ module tbc_store (
   end
 
   // record handoff
+  // a record passes the result register unchanged, selected with the saturated word so that
+  // it adds no mux behind the adder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
@@ -403,164 +419,196 @@ module tbc_store (
   end
 
   // banks
-  tbc_sram_bank u_bank0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[0]),
-    .wen       (bank_wen[0]),
-    .ren       (bank_ren[0]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[0]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[0*64 +: 64])
+  tbc_sram_bank #(
+    .PAIR_MERGE(1'b1)
+  ) u_bank0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[0]),
+    .wen         (bank_wen[0]),
+    .ren         (bank_ren[0]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[0]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[0]),
+    .upper_word  (upper_word[0]),
+    .dout_q      (bank_dout[0*64 +: 64]),
+    .mux_word    (pair_word[0])
   );
 
   tbc_sram_bank u_bank1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[1]),
-    .wen       (bank_wen[1]),
-    .ren       (bank_ren[1]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[1]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[1*64 +: 64])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[1]),
+    .wen         (bank_wen[1]),
+    .ren         (bank_ren[1]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[1]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[1]),
+    .upper_word  ('0),
+    .dout_q      (bank_dout[1*64 +: 64]),
+    .mux_word    (upper_word[0])
   );
 
-  tbc_sram_bank u_bank2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[2]),
-    .wen       (bank_wen[2]),
-    .ren       (bank_ren[2]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[2]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[2*64 +: 64])
+  tbc_sram_bank #(
+    .PAIR_MERGE(1'b1)
+  ) u_bank2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[2]),
+    .wen         (bank_wen[2]),
+    .ren         (bank_ren[2]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[2]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[2]),
+    .upper_word  (upper_word[1]),
+    .dout_q      (bank_dout[2*64 +: 64]),
+    .mux_word    (pair_word[1])
   );
 
   tbc_sram_bank u_bank3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[3]),
-    .wen       (bank_wen[3]),
-    .ren       (bank_ren[3]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[3]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[3*64 +: 64])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[3]),
+    .wen         (bank_wen[3]),
+    .ren         (bank_ren[3]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[3]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[3]),
+    .upper_word  ('0),
+    .dout_q      (bank_dout[3*64 +: 64]),
+    .mux_word    (upper_word[1])
   );
 
-  tbc_sram_bank u_bank4 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[4]),
-    .wen       (bank_wen[4]),
-    .ren       (bank_ren[4]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[4]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[4*64 +: 64])
+  tbc_sram_bank #(
+    .PAIR_MERGE(1'b1)
+  ) u_bank4 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[4]),
+    .wen         (bank_wen[4]),
+    .ren         (bank_ren[4]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[4]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[4]),
+    .upper_word  (upper_word[2]),
+    .dout_q      (bank_dout[4*64 +: 64]),
+    .mux_word    (pair_word[2])
   );
 
   tbc_sram_bank u_bank5 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[5]),
-    .wen       (bank_wen[5]),
-    .ren       (bank_ren[5]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[5]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[5*64 +: 64])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[5]),
+    .wen         (bank_wen[5]),
+    .ren         (bank_ren[5]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[5]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[5]),
+    .upper_word  ('0),
+    .dout_q      (bank_dout[5*64 +: 64]),
+    .mux_word    (upper_word[2])
   );
 
-  tbc_sram_bank u_bank6 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[6]),
-    .wen       (bank_wen[6]),
-    .ren       (bank_ren[6]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[6]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[6*64 +: 64])
+  tbc_sram_bank #(
+    .PAIR_MERGE(1'b1)
+  ) u_bank6 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[6]),
+    .wen         (bank_wen[6]),
+    .ren         (bank_ren[6]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[6]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[6]),
+    .upper_word  (upper_word[3]),
+    .dout_q      (bank_dout[6*64 +: 64]),
+    .mux_word    (pair_word[3])
   );
 
   tbc_sram_bank u_bank7 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .men       (bank_men[7]),
-    .wen       (bank_wen[7]),
-    .ren       (bank_ren[7]),
-    .addr      (bank_addr),
-    .din       (bank_din),
-    .capture   (bank_capture[7]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .dout_q    (bank_dout[7*64 +: 64])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .men         (bank_men[7]),
+    .wen         (bank_wen[7]),
+    .ren         (bank_ren[7]),
+    .addr        (bank_addr),
+    .din         (bank_din),
+    .capture     (bank_capture[7]),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din),
+    .select_next (select_next[7]),
+    .upper_word  ('0),
+    .dout_q      (bank_dout[7*64 +: 64]),
+    .mux_word    (upper_word[3])
   );
 
 endmodule

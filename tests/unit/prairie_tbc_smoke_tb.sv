@@ -121,6 +121,19 @@ module prairie_tbc_smoke_tb;
     end
   end
 
+  // the registers' shadow load pulses with the store's arm acceptance
+  int shadow_load_mismatches = 0;
+  int arm_accepts = 0;
+
+  always @(posedge clk) begin
+    if (u_chip.u_core.u_registers.shadow_load !== u_chip.u_core.u_store.arm_accept) begin
+      shadow_load_mismatches = shadow_load_mismatches + 1;
+    end
+    if (u_chip.u_core.u_store.arm_accept === 1'b1) begin
+      arm_accepts = arm_accepts + 1;
+    end
+  end
+
   logic [31:0] value;
   int waited;
 
@@ -206,6 +219,8 @@ module prairie_tbc_smoke_tb;
       spi_read(7'h31 + 7'(bank), value);
       check("mbist_fail_addr", value, 32'd0);
     end
+    check("shadow_load_matches_store", shadow_load_mismatches, 0);
+    check("arm_accept_seen", {31'd0, arm_accepts > 0}, 32'd1);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -202,9 +202,10 @@ hookup = [("u_fifo", "wr_clk", pin(core, "u_clocking", "clk_strobe")), ("u_fifo"
           ("u_fifo", "wr_rst_n", strobe_reset), ("u_fifo", "rd_rst_n", acq_reset),
           ("u_iq_correct", "clk", g[3]), ("u_iq_correct", "rst_n", acq_reset),
           ("u_moments", "clk", g[1]), ("u_moments", "rst_n", acq_reset),
-          ("u_cordic", "clk", g[2]), ("u_cordic", "rst_n", acq_reset),
-          ("u_unwrap", "clk", g[1]), ("u_unwrap", "rst_n", acq_reset),
-          ("u_store", "clk", g[0]), ("u_store", "clk_in", g[1]), ("u_store", "rst_n", core_reset),
+          ("u_cordic", "clk_head", g[3]), ("u_cordic", "clk", g[2]), ("u_cordic", "rst_n", acq_reset),
+          ("u_unwrap", "clk_head", g[2]), ("u_unwrap", "clk", g[1]), ("u_unwrap", "clk_tail", g[0]),
+          ("u_unwrap", "rst_n", acq_reset),
+          ("u_store", "clk", g[0]), ("u_store", "rst_n", core_reset),
           ("u_mbist", "clk", g[0]), ("u_mbist", "rst_n", core_reset),
           ("u_readout", "clk", g[0]), ("u_readout", "port_clk", pin(core, "u_clocking", "clk_port")),
           ("u_readout", "rst_n", core_reset), ("u_readout", "rd_phase", pin(core, "u_clocking", "rd_phase")),
@@ -213,11 +214,16 @@ hookup = [("u_fifo", "wr_clk", pin(core, "u_clocking", "clk_strobe")), ("u_fifo"
           ("u_reset_core", "clk", g[3]), ("u_reset_acq", "clk", g[3]),
           ("u_reset_strobe", "clk", pin(core, "u_clocking", "clk_strobe")),
           ("u_clocking", "rst_n", core_reset),
-          ("u_iq_correct", "settings_load", pin(core, "u_store", "arm_accept")),
-          ("u_unwrap", "settings_load", pin(core, "u_store", "arm_accept"))]
+          ("u_iq_correct", "settings_load", pin(core, "u_registers", "shadow_load")),
+          ("u_unwrap", "settings_load", pin(core, "u_registers", "shadow_load")),
+          ("u_registers", "arm_accept", pin(core, "u_store", "arm_accept"))]
 for cell, port, wanted in hookup:
     expect(f"{cell}.{port}", pin(core, cell, port), wanted)
 expect("scan_out keep", core["netnames"]["scan_out"]["attributes"].get("keep") is not None, True)
+expect("u_mux_rd_clk a0", pin(core, "u_mux_rd_clk", "a0"), pin(core, "u_clocking", "rd_clk"))
+expect("u_mux_rd_clk a1", pin(core, "u_mux_rd_clk", "a1"), "0")
+expect("u_mux_rd_clk select", pin(core, "u_mux_rd_clk", "select"), net(core, "test_mode"))
+expect("u_mux_rd_clk y", pin(core, "u_mux_rd_clk", "y"), net(core, "rd_clk"))
 for bit in range(8):
     cell = f"u_mux_rd_data{bit}"
     expect(f"{cell} a0", pin(core, cell, "a0"), pin(core, "u_readout", "rd_data", bit))

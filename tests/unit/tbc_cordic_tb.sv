@@ -4,7 +4,7 @@ module tbc_cordic_tb #(
   parameter int ITERATIONS = 16
 );
 
-  localparam int LATENCY = (ITERATIONS + 1) / 2 + 2;
+  localparam int LATENCY = ITERATIONS + 2;
   localparam real PI = 3.14159265358979323846;
   localparam real UNITS_PER_RADIAN = 65536.0 / (2.0 * PI);
 
@@ -23,6 +23,7 @@ module tbc_cordic_tb #(
   tbc_cordic #(
     .ITERATIONS(ITERATIONS)
   ) dut (
+    .clk_head(clk),
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),

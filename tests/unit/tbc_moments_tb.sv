@@ -2,7 +2,7 @@
 
 module tbc_moments_tb;
 
-  localparam int SNAPSHOT_LATENCY = 3;
+  localparam int SNAPSHOT_LATENCY = 4;
 
   logic        clk;
   logic        rst_n;
@@ -181,12 +181,15 @@ module tbc_moments_tb;
         endcase
         idle($urandom_range(2) + 1);
       end
+      // strobes stay at least two cycles apart, as the fifo delivers them, and a snapshot alone may
+      // come in the cycle right before a strobe
       if ($urandom_range(1)) begin
         random_strobe(1'b1);
+        idle(1 + $urandom_range(1));
       end else begin
         step(1'b0, 1'b1, 0, 0);
+        idle($urandom_range(1));
       end
-      idle($urandom_range(1));
       random_strobe(1'b0);
       idle(6);
     end

@@ -70,6 +70,7 @@ module tbc_spi_registers_tb;
   logic        mbist_req;
   logic        snapshot;
   logic        soft_reset;
+  logic        shadow_load;
   logic [23:0] strobe_target;
   logic [11:0] offset_i;
   logic [11:0] offset_q;
@@ -127,6 +128,7 @@ module tbc_spi_registers_tb;
     .mbist_req         (mbist_req),
     .snapshot          (snapshot),
     .soft_reset        (soft_reset),
+    .shadow_load       (shadow_load),
     .strobe_target     (strobe_target),
     .offset_i          (offset_i),
     .offset_q          (offset_q),
@@ -212,6 +214,29 @@ module tbc_spi_registers_tb;
     if (u_registers.write_pulse) begin
       core_writes = core_writes + 1;
     end
+  end
+
+  // shadow load, the store's arm decision one cycle after the request
+  logic shadow_expected = 1'b0;
+  logic reset_was_high = 1'b0;
+  int shadow_mismatches = 0;
+  int shadow_loads = 0;
+  int shadow_refusals = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && reset_was_high) begin
+      if (shadow_load !== shadow_expected) begin
+        shadow_mismatches = shadow_mismatches + 1;
+      end
+      if (shadow_load === 1'b1) begin
+        shadow_loads = shadow_loads + 1;
+      end
+      if (arm_req && !(store_state == 3'd0 && !soft_reset)) begin
+        shadow_refusals = shadow_refusals + 1;
+      end
+    end
+    shadow_expected = arm_req & (store_state == 3'd0) & ~soft_reset;
+    reset_was_high = rst_n;
   end
 
   always @(wr_toggle) begin
@@ -898,6 +923,16 @@ module tbc_spi_registers_tb;
     #(CS_GAP);
     spi_read(ADDR_ID, value);
     check("first_frame_after_reset", value, ID_VALUE);
+
+    // the shadow load followed every arm request, taken and refused
+    store_state = 3'd0;
+    spi_write(ADDR_CONTROL, 32'd0);
+    spi_write(ADDR_COMMAND, 32'h1);
+    store_state = 3'd1;
+    spi_write(ADDR_COMMAND, 32'h1);
+    repeat (4) @(posedge clk);
+    check("shadow_load_decision", shadow_mismatches, 0);
+    check("shadow_load_seen", {16'(shadow_loads != 0), 16'(shadow_refusals != 0)}, 32'h0001_0001);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

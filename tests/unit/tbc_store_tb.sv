@@ -13,14 +13,12 @@ module tbc_store_tb;
 
   // clocks and reset
   logic clk;
-  logic clk_in;
   logic rst_n;
   logic rd_divider;
   logic port_clk;
 
   initial clk = 1'b0;
   always #5 clk = ~clk;
-  assign clk_in = clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +70,6 @@ module tbc_store_tb;
 
   tbc_store dut (
     .clk             (clk),
-    .clk_in          (clk_in),
     .rst_n           (rst_n),
     .in_valid        (in_valid),
     .in_bin          (in_bin),

@@ -2,7 +2,7 @@
 
 module tbc_unwrap_tb;
 
-  localparam int LATENCY = 9;
+  localparam int LATENCY = 11;
   localparam int SHADOW_SPAN = LATENCY - 1;
 
   logic        clk;
@@ -25,7 +25,9 @@ module tbc_unwrap_tb;
   logic        slip_pulse;
 
   tbc_unwrap dut (
+    .clk_head(clk),
     .clk(clk),
+    .clk_tail(clk),
     .rst_n(rst_n),
     .settings_load(settings_load),
     .period_m(period_m),
