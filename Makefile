@@ -50,7 +50,7 @@ STAGE_INPUTS_floorplan := $(SYNTH) flow/floorplan.tcl flow/common.tcl flow/platf
 STAGE_INPUTS_pdn := $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/platform.tcl
 STAGE_INPUTS_global := $(PDN) flow/global_place.tcl flow/regions.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_place := $(GLOBAL) flow/place.tcl flow/scan.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC)
+STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_global_route := $(CTS) flow/global_route.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC)
 STAGE_INPUTS_routed := $(GLOBAL_ROUTE) flow/detail_route.tcl flow/common.tcl flow/platform.tcl
 STAGE_INPUTS_final := $(ROUTED) flow/final.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -100,7 +100,8 @@ $(PLACED): $(BUILD)/place/place.hash
 
 $(CTS): $(BUILD)/cts/cts.hash
 	@mkdir -p $(dir $@)
-	STAGE_DIR=$(dir $@) INPUT=$(PLACED) OUTPUT=$@ $(OPENROAD) -log $(dir $@)cts.log flow/cts.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(PLACED) OUTPUT=$(dir $@)cts_func.odb $(OPENROAD) -log $(dir $@)cts.log flow/cts.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)cts_func.odb OUTPUT=$@ $(OPENROAD) -log $(dir $@)shift_hold.log flow/shift_hold.tcl
 	STAGE_DIR=$(dir $@) INPUT=$@ $(OPENROAD) -log $(dir $@)clock_check.log tests/clock_check.tcl
 
 $(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
@@ -138,12 +139,21 @@ $(GDS): $(BUILD)/gds/gds.hash
 	  > $(dir $@)sealring.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$@ -rd no_activ $(dir $@)sealed.gds > $(dir $@)filler.log 2>&1
-	klayout -zz -rd input=$@ -rd output=runs/$(DESIGN_TOP).png -r flow/snapshot.py
+	klayout -zz -rd input=$@ -rd output=runs/layout.png -r flow/snapshot.py
 
-# the landing checks: sources and bench, the flow through placement with its checks, and the early run
+# the landing checks: model and unit tests, the sign-off's source checks, the flow through placement
+# with its checks, the early sign-off run and the project's own checks on the placed design
 ci:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
-	$(MAKE) ci-flow floorplan-check early
+	python3 -m unittest model.test_model
+	bash tests/unit/run_datapath.sh
+	bash tests/unit/run_store.sh
+	bash tests/unit/run_control.sh
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) ci-flow
+	$(MAKE) early
+	tests/listed.sh floorplan_check $(MAKE) floorplan-check
+	$(MAKE) reset-sim
+	$(MAKE) chains measure shift-sim CHECK_DATABASE=$(PLACED)
 
 # flow through global placement, with its checks in both modes
 ci-flow: $(GLOBAL)
@@ -203,3 +213,9 @@ else
 	@test -f "$(CHECK_DATABASE)"
 	@echo "$(CHECK_DATABASE) comes before the clock tree, so insertion and skew wait for $(CTS) or $(FINAL)"
 endif
+
+# layout picture of CHECK_DATABASE for the README
+picture:
+	@mkdir -p build/checks
+	QT_QPA_PLATFORM=offscreen INPUT=$(CHECK_DATABASE) OUTPUT=build/checks/picture.png $(OPENROAD) -log build/checks/picture.log flow/picture.tcl
+	convert build/checks/picture.png -colors 64 PNG8:runs/placed.png

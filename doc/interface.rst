@@ -538,5 +538,8 @@ With ``test_mode`` high the chip is in test and the functional behaviour at
 the pins is undefined, except that no bank is accessed. ``scan_en`` high
 shifts the eight chains on ``clk``, from ``strobe_sample[k]`` to
 ``rd_data[k]`` for chain k, and ``scan_en`` low captures. Asynchronous resets
-come straight from ``rst_n``. After a test session the host holds
+come straight from ``rst_n``, so raising ``test_mode`` while ``rst_n`` is
+high resets nothing. With ``clk`` stopped no register changes, so ``done``
+keeps its value (``rd_clk`` and ``rd_data`` change, because they leave
+through the test multiplexers). After a test session the host holds
 ``test_mode`` low and applies ``rst_n`` before functional use.

@@ -593,8 +593,13 @@ into the I/Q correction (g2 to g3, Δ) and the status and moment read-back
 into the registers (g0 or g1 to g2, at most 2Δ, 3.1 ns at slow). Both are
 quasi-static and take hold delay in shift within their functional slack. The
 hold delay is built from the same delay cells as Δ, so that it tracks Δ
-across corners. The store's read-modify-write loop and the unwrap loop stay
-inside one group.
+across corners. The pulse that loads the datapath shadows at an accepted arm
+comes from the registers, which make the store's decision again from the
+same signals in the same cycle (an arm request in idle without a soft
+reset). It therefore goes back only with the coefficients, by Δ into the I/Q
+correction, and forward into the unwrap, and the I/Q correction uses it only
+to select between two differences formed beside each other. The store's
+read-modify-write loop and the unwrap loop stay inside one group.
 
 .. list-table:: Scan groups (synthesized flop counts at 12 CORDIC iterations)
    :header-rows: 1

@@ -43,6 +43,11 @@ proc pin_names {iterms} {
   return $names
 }
 
+proc iterm_of {pin} {
+  set split [string last / $pin]
+  return [[inst_of [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -85,9 +90,11 @@ set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 place_in_row $delays [expr {$centre_x - 30 * $dbu}] $centre_y
 place_in_row $group_muxes [expr {$centre_x - 30 * $dbu}] [expr {$centre_y + $row_height}]
 
-# The bank clock pins and the capture gates leave the tree while it is built, and are hung later on a
-# branch of their own that is timed ahead of the group 0 registers.
+# The bank clock pins and the capture gates leave the tree while it is built. They are hung later on
+# two branches from the end of the trunk, where both inputs of the group 0 mux carry the root, so that
+# the bank pins can come ahead of the group 0 registers and the capture registers level with them.
 set bank_sinks {}
+set capture_sinks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     foreach pin {A_CLK A_BIST_CLK} {
@@ -95,15 +102,25 @@ foreach inst [$block getInsts] {
     }
   }
   if {[string match *.u_capture_gate.u_gate [$inst getName]]} {
-    lappend bank_sinks [$inst findITerm CLK]
+    lappend capture_sinks [$inst findITerm CLK]
   }
 }
 set group0_net [output_net [lindex $group_muxes 0]]
-foreach iterm $bank_sinks {
+foreach iterm [concat $bank_sinks $capture_sinks] {
   if {[$iterm getNet] ne $group0_net} {
     error "[pin_names [list $iterm]] is not on [$group0_net getName]"
   }
   $iterm disconnect
+}
+
+# test inputs of the strobe, spi and port muxes on each group net
+set test_pins {}
+foreach mux $group_muxes {
+  foreach iterm [[output_net $mux] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match *.u_mux_*.u_cell [[$iterm getInst] getName]]} {
+      lappend test_pins [lindex [pin_names [list $iterm]] 0]
+    }
+  }
 }
 
 # trunk from the clk pad east along the south strip and up the spine to the centre
@@ -112,7 +129,9 @@ set root_net [output_net $pad]
 set pad_x [lindex [centre_of $pad] 0]
 set strip_y [expr {[$core yMin] + 30 * $dbu}]
 set waypoints [list [list $pad_x $strip_y] [list $centre_x $strip_y] [list $centre_x [expr {$centre_y - 2 * $row_height}]]]
-set trunk_step [expr {400 * $dbu}]
+# Long trunk stages cost less than more buffers: a sg13g2_buf_16 stage is about 0.15 ns at the slow
+# corner, nearly all of it in the cell.
+set trunk_step [expr {650 * $dbu}]
 set trunk_points {}
 foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
   lassign $from x0 y0
@@ -155,20 +174,19 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg1
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
   -distance_between_buffers 200 -apply_ndr none
 
-# The shift clocks of the strobe, spi and port roots leave each group mux through a buffer of their own,
-# so that the mux drives only its subtree and not the long wire to those roots.
-foreach mux $group_muxes {
-  set net [output_net $mux]
-  set test_loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [string match *.u_mux_*.u_cell [[$iterm getInst] getName]]} {
-      lappend test_loads [lindex [pin_names [list $iterm]] 0]
-    }
+# The tree builder gives each test input of the strobe, spi and port muxes a tree of its own, whose
+# root sits at that mux, up to 1 mm from its group mux. A buffer beside the group mux takes that wire,
+# so that the group mux drives only its register tree.
+foreach pin $test_pins {
+  set load [iterm_of $pin]
+  set net [$load getNet]
+  while {![string match *.u_mux_group* [[[$net getFirstOutput] getInst] getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    set load [$driver findITerm A]
+    set net [$load getNet]
   }
-  if {[llength $test_loads]} {
-    set buffer [add_buffer sg13g2_buf_4 [$net getName] $test_loads [centre_of $mux] shift_clock]
-    $buffer setPlacementStatus FIRM
-  }
+  set group_mux [[$net getFirstOutput] getInst]
+  add_buffer sg13g2_buf_8 [$net getName] [pin_names [list $load]] [centre_of $group_mux] shift_clock
 }
 detailed_placement
 write_db $stage_dir/tree.odb
@@ -209,23 +227,22 @@ proc register_clock_pins {net} {
   return $pins
 }
 
-# Delay buffers ahead of a branch until its sinks arrive no earlier than the target. Each round
-# inserts as many buffers as the last measured step suggests, then measures again.
+# Delay buffers ahead of a branch until its sinks reach the target. The first round inserts one
+# buffer to measure the step, and later rounds insert the nearest count at that step.
 proc delay_branch {driver_pin sink_pins target name} {
-  set step 0.1
+  set count 1
   for {set round 0} {$round < 4} {incr round} {
     set before [arrival $sink_pins]
-    set count [expr {int(round(($target - $before) / $step))}]
-    if {$target - $before < 0.06 || $count < 1} break
-    set split [string last / $driver_pin]
-    set inst [inst_of [string range $driver_pin 0 [expr {$split - 1}]]]
-    set pin [string range $driver_pin [expr {$split + 1}] end]
+    if {$round == 0 && $target - $before < 0.06} break
+    set iterm [iterm_of $driver_pin]
     for {set index 0} {$index < $count} {incr index} {
-      set net [[$inst findITerm $pin] getNet]
-      add_buffer sg13g2_buf_4 [$net getName] [list $driver_pin] [centre_of $inst] $name
+      add_buffer sg13g2_buf_4 [[$iterm getNet] getName] [list $driver_pin] [centre_of [$iterm getInst]] $name
     }
     estimate_parasitics -placement
-    set step [expr {max(0.03, ([arrival $sink_pins] - $before) / $count)}]
+    set after [arrival $sink_pins]
+    set step [expr {max(0.03, ($after - $before) / $count)}]
+    set count [expr {int(round(($target - $after) / $step))}]
+    if {$count < 1} break
   }
   return [arrival $sink_pins]
 }
@@ -252,49 +269,74 @@ foreach pins $group_pins root $group_roots group {0 1 2 3} {
 set group_arrivals [lmap pins $group_pins {arrival $pins}]
 puts "group arrivals after balancing: [lmap value $group_arrivals {format %.3f $value}] ns"
 
-# Bank branch: the bank clock pins come about 0.4 ns ahead of the group 0 registers, which widens the
-# read to capture margin and takes part of the bank's input hold. A buffer at the centre feeds one
-# buffer in each channel, and buffers at the root of the branch bring it to its target.
-set group0_net [output_net [lindex $group_muxes 0]]
-foreach iterm $bank_sinks {
-  $iterm connect $group0_net
+proc new_buffer {cell name point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  [$inst findITerm X] connect [odb::dbNet_create $block $name]
+  return $inst
 }
-estimate_parasitics -placement
-set bank_loads [pin_names $bank_sinks]
-set bank_root [add_buffer sg13g2_buf_16 [$group0_net getName] $bank_loads [list $centre_x [expr {$centre_y - $row_height}]] bank_clock_root]
-set bank_root_net [output_net $bank_root]
-set channels [dict create]
-foreach iterm $bank_sinks {
-  set bank [regsub {\.u_(sram|capture_gate\.u_gate)$} [[$iterm getInst] getName] ""]
-  regexp {u_bank(\d)$} $bank -> index
-  dict lappend channels [expr {$index / 2}] $iterm
-}
-dict for {channel iterms} $channels {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
+
+# a branch from the end of the trunk: a buffer there feeds one buffer in each bank channel
+proc hang_branch {sinks trunk_net point name} {
+  set root [new_buffer sg13g2_buf_16 ${name}_root $point]
+  [$root findITerm A] connect $trunk_net
+  set channels [dict create]
+  foreach iterm $sinks {
+    regexp {u_bank(\d)\.} [[$iterm getInst] getName] -> index
+    dict lappend channels [expr {$index / 2}] $iterm
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  add_buffer sg13g2_buf_8 [$bank_root_net getName] [pin_names $iterms] [list $x $y] bank_clock_$channel
+  dict for {channel iterms} $channels {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [new_buffer sg13g2_buf_8 ${name}_$channel [list $x $y]]
+    [$buffer findITerm A] connect [output_net $root]
+    foreach iterm $iterms {
+      $iterm connect [output_net $buffer]
+    }
+  }
+  return $root
 }
+
+# The bank clock pins come about 0.4 ns ahead of the group 0 registers, which widens the read to
+# capture margin and takes part of the banks' input hold. The capture registers behind the clock
+# gates come level with the group 0 registers.
+set trunk_net [output_net [lindex $trunk 0]]
+set branch_point [centre_of [lindex $trunk 0]]
+set bank_root [hang_branch $bank_sinks $trunk_net $branch_point bank_clock]
+set capture_root [hang_branch $capture_sinks $trunk_net $branch_point capture_clock]
 estimate_parasitics -placement
 
-set bank_pins {}
-foreach iterm $bank_sinks {
-  if {[[$iterm getMTerm] getName] ne "CLK"} {
-    lappend bank_pins [lindex [pin_names [list $iterm]] 0]
-  }
+set bank_pins [pin_names $bank_sinks]
+set capture_pins {}
+foreach iterm $capture_sinks {
+  lappend capture_pins {*}[register_clock_pins [output_net [$iterm getInst]]]
 }
-delay_branch [$bank_root getName]/A $bank_pins [expr {[arrival [lindex $group_pins 0]] - 0.4}] bank_clock_delay
-puts [format "bank clock pins at %.3f ns, group 0 registers at %.3f ns" [arrival $bank_pins] [arrival [lindex $group_pins 0]]]
+set group0_arrival [arrival [lindex $group_pins 0]]
+puts [format "capture registers at %.3f ns, bank clock pins at %.3f ns before delay" [arrival $capture_pins] [arrival $bank_pins]]
+delay_branch [$capture_root getName]/A $capture_pins $group0_arrival capture_clock_delay
+delay_branch [$bank_root getName]/A $bank_pins [expr {$group0_arrival - 0.4}] bank_clock_delay
+puts [format "bank clock pins at %.3f ns, capture registers at %.3f ns, group 0 registers at %.3f ns" \
+  [arrival $bank_pins] [arrival $capture_pins] [arrival [lindex $group_pins 0]]]
 detailed_placement
 
-# timing repair with the tree in place: setup at the slow corner, then hold at the fast one with margin
+# Both modes hold scan_en and test_mode constant, so the resizer had left scan_en's 4,900 loads on the
+# pad's net. Their cases are lifted while the design rules are repaired, so that both get a buffer tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -match_cell_footprint
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Timing repair with the tree in place: setup at the slow corner, then hold at the fast one with
+# margin. Each legalization in the full regions costs 4 to 5% of wire length and most of the repair
+# before it, so the repairs share one legalization at the end.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50 -max_passes 200
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 40

@@ -6,6 +6,13 @@ apply_constraints $::env(SDC)
 set mode $::env(MODE)
 global_connect
 
+# The outputs are written before extraction, which drops the router's patches from the database.
+if {[info exists ::env(OUTPUT)]} {
+  write_db $::env(OUTPUT)
+  write_def [file rootname $::env(OUTPUT)].def
+  write_verilog [file rootname $::env(OUTPUT)].v
+}
+
 # parasitics from the kit's extraction rules, read back at each corner
 set_routing_layers -signal Metal2-Metal5
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -26,8 +33,3 @@ puts [read [open $stage_dir/final_${mode}_corners.txt]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/final_${mode}_electrical.txt
 report_design_area
 
-if {[info exists ::env(OUTPUT)]} {
-  write_db $::env(OUTPUT)
-  write_def [file rootname $::env(OUTPUT)].def
-  write_verilog [file rootname $::env(OUTPUT)].v
-}

@@ -9,7 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
 # prbs polynomials as (order, feedback tap)
-PRBS = {5: 3, 6: 5, 7: 6, 9: 5, 11: 9}
+PRBS = {5: 3, 6: 5, 7: 6, 9: 5, 11: 9, 15: 14}
 
 
 def prbs(order):
@@ -56,7 +56,11 @@ class Case:
         self.strobes = strobes
         self.period_m = period_m
         self.period_n = period_n
-        self.pattern = prbs(pattern_order)
+        if pattern_order is None:
+            draw = random.Random(seed)
+            self.pattern = [draw.randrange(2) for _ in range(period_n)]
+        else:
+            self.pattern = prbs(pattern_order)
         assert len(self.pattern) == period_n
         self.periods = periods
         self.nominal_offset = nominal_offset
@@ -219,6 +223,14 @@ CASES = [
          slip_limit=0x1000,
          iq=(44, 12, 1560, 1410, math.radians(-3.5), 1.2),
          signal=(4000, -5000, 0.4, 20.0)),
+
+    # a random pattern of 34,989 bits at 1/200 of the bit rate, whose bin scale 0xefbff7 has dense
+    # bits in both halves, so the bin multiplier's compressors see most input combinations
+    Case("wide", seed=17, strobes=2000, period_m=200, period_n=34989,
+         pattern_order=None, periods=1, nominal_offset=0.37,
+         true_offset=0.37 + 1e-6, jitter=1e-3,
+         iq=(29, -41, 1530, 1470, math.radians(2.0), 1.2),
+         signal=(5000, -5000, 0.3, 25.0)),
 
     # prbs6 at 1/4 of the bit rate, moments over the first 3,000 strobes
     Case("moments", seed=16, strobes=3200, period_m=4, period_n=63,

@@ -351,6 +351,8 @@
     run_case_with("dr1_advance", 1'b0, 0, CMD_READOUT | CMD_MBIST);
     reset_chip();
     run_case("m66", 1'b1, 0);
+    reset_chip();
+    run_case("wide", 1'b0, 0);
   endtask
 
   // refused requests leave the state and the running acquisition alone
@@ -961,12 +963,20 @@
   task automatic run_testmode();
     logic [31:0] data;
 
+    // done from a short acquisition, which test-mode entry must keep
+    spi_write(ADDR_STROBE_TARGET, 32'd0);
+    command(CMD_ARM);
+    wait_done_pin(20000.0, "testmode arm");
+    idle_cycles(4);
+
     // shift at 25 MHz through the core clock pin
     clk_run = 1'b0;
     strobe_run = 1'b0;
     #(50.0);
     test_mode = 1'b1;
     #(20.0);
+    if (done !== 1'b1)
+      fail("test_mode raised with rst_n high and clk stopped: done fell, so a reset acted");
     scan_en = 1'b1;
     clk_half_ns = SHIFT_NS / 2.0;
     clk_run = 1'b1;

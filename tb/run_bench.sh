@@ -1,6 +1,5 @@
 #!/bin/sh
-# Builds the top-level testbench with Verilator and runs every run of it, side by side.
-# Usage: tb/run_bench.sh [test ...]   (default: every run)
+# builds the testbench and runs the named runs side by side (all of them by default)
 set -e
 cd "$(dirname "$0")/.."
 
