@@ -2,11 +2,10 @@
 Prairie-TBC design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the statement of work and the plan. They worked
-concrete cases through it and recomputed its budgets. Each finding below
-gives the failing case, its severity, the fix now in *Prairie-TBC
-specification* and the test or run that covers it. Bench runs are runs of
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. Each finding below gives the failing case,
+its severity, the fix now in *Prairie-TBC specification* and the test or run
+that covers it, with its state at commit e6e82ea. Bench runs are runs of
 the self-checking top-level testbench. Model tests run with
 ``python3 -m unittest model.test_model``.
 
@@ -23,37 +22,37 @@ the self-checking top-level testbench. Model tests run with
      - serious
      - Unwrap modulo. With P = 1023.5 and an advance of 1030.8 cycles, t + A passes P twice and one subtraction leaves bin 4,111, after which t climbs without bound. With A = 0.002 and r = −0.003 at t = 0.0005, the unsigned sum wraps to 65535.9995 and bins land 129 late for good. Loading A mod P instead breaks the residual, whose phase step is the fraction of the true advance.
      - Separate phase step F (for the residual) and time step D below N (for the loop). u = D + M·r is folded into [0, N) ahead of the loop, so t + u needs one correction. N is at least M.
-     - Model tests ``test_dr1_low_negative_residual_near_zero``, ``test_dr1_high_positive_residual``, ``test_dr1_advance_beyond_period``: pass. Bench ``test=unwrap`` on cases ``dr1_low``, ``dr1_high``, ``dr1_advance``: not yet run.
+     - Model tests ``test_dr1_low_negative_residual_near_zero``, ``test_dr1_high_positive_residual``, ``test_dr1_advance_beyond_period``: pass. Bench ``test=unwrap`` on cases ``dr1_low``, ``dr1_high``, ``dr1_advance``: passes.
    * - DR-2
      - serious
      - Pattern period not exact in 16.16. P = 511/66 (10GBASE-R reference, PRBS9) is 7.4e-6 cycles off. At 55 MS/s the error grows one bin every 13 µs, about six periods after 2^24 strobes, and nothing corrects it.
      - Time in units of 1/M reference cycle with integer M and integer period N, so the period is exact. D computed from the same interval as F.
-     - Model test ``test_dr2_no_drift`` (2^20 strobes at M = 66, N = 511): passes. Bench ``test=unwrap`` on case ``m66``: not yet run.
+     - Model test ``test_dr2_no_drift`` (2^20 strobes at M = 66, N = 511): passes. Bench ``test=unwrap`` on case ``m66``: passes.
    * - DR-3
      - serious
      - Scan groups as first listed held 1,330, 670, 670 and 1,010 flops, so two chains per group gave about 665, 505 and 335 flops against 5% balance. Δ = 1 ns typical is 1.56 ns at slow, so a g0 to g3 read-back needed 4.7 ns of hold padding.
      - Groups cut by flop count along the data flow, backward paths limited to Δ and 2Δ on quasi-static paths, cut redone from synthesized counts.
-     - CI floorplan and scan check (chain lengths within 5%, group membership, no chain crossing a group): not yet run. Shift-mode hold at the slow and fast corners in sign-off: not yet run.
+     - CI floorplan and scan check (chain lengths within 5%, group membership, no chain crossing a group): chains of 615 to 631 flops, 2.6% apart, in run place-4. Shift-mode hold at the slow and fast corners in sign-off: not yet run.
    * - DR-4
      - serious
      - Store mode changes. Arm during acquisition starts the clear while strobe n's write is due on edge 2n+3, so a cleared word is overwritten with old data. MBIST or readout started during clear or acquisition toggles A_BIST_EN beside a write. Holding the FIFO through the 512-cycle clear drops about 245 strobes and corrupts the residual.
      - One store mode machine (idle, clear, acquire, readout, BIST). Requests accepted only in the right state, refusals visible in STATUS. Clear starts after the last write. The front pipeline never stalls and the store discards. One idle cycle on each side of A_BIST_EN changes.
-     - Bench ``test=modes``: arm during acquisition, readout before done, MBIST during acquisition and during clear, each refused with records intact. Not yet run.
+     - Bench ``test=modes``: arm during acquisition, readout before done, MBIST during acquisition and during clear, each refused with records intact. Passes.
    * - DR-5
      - serious
      - Floorplan regions. The first outline (1,980 x 1,240 µm) left 215 µm for both strips, so the north strip needed about 95% local utilization while the spine and channels were mostly empty.
      - Outline about 1,900 x 1,330 µm with a 260 µm north strip, unwrap and bin mapping in the spine, 60 µm channels, and a planned local utilization per region.
-     - CI floorplan check reports each region's utilization, and global placement shows no overflow. Not yet run.
+     - CI floorplan check reports each region's utilization. Fails in run place-4 (north strip 70.1%, spine 56.1%, channel rows 96.4%), because the logic is 39,617 cells against the 22,200 planned. Listed as a miss.
    * - DR-6
      - medium
      - SRAM input hold. A_DIN and A_ADDR hold is 0.9 to 1.4 ns at the slow corner, so about 600 bank input nets miss hold by 0.5 to 1.3 ns, while the plan budgeted setup (which is negative) instead.
      - A_BM tied high, SRAM clock pins about 0.4 ns early within the skew limit, and about 1 ns of hold delay per bank input budgeted in the channels.
-     - Sign-off hold at the slow and fast corners on the bank pins, and the project's skew script for the SRAM pins' arrival. Not yet run.
+     - Sign-off hold at the slow and fast corners on the bank pins: not yet run. The project's clock check puts the bank pins 0.43 ns ahead of the mean register arrival in run cts-7, whose tree misses the insertion and skew limits.
    * - DR-7
      - medium
      - ``rst_n`` released during the first byte of a 48-bit read frame leaves 40 to 47 bits, which the SPI slave can decode as a write of the host's don't-care bits.
      - SPI frame logic held in reset after ``rst_n`` until ``spi_cs_n`` has been seen high. Request toggles reset by ``rst_n`` only.
-     - Bench ``test=regmap`` with the reset edge inside a frame, no register changes. Not yet run.
+     - Bench ``test=regmap`` with the reset edge inside a frame, no register changes. Passes.
    * - DR-8
      - medium
      - Output pads. 10 pF exceeds every output pad's Liberty load limit (0.66, 2.1 and 2.6 pF), and a 4 mA pad would use 1.6 ns of the readout's 1.75 ns mismatch budget.
@@ -75,4 +74,4 @@ insertion estimates; and the IR estimate. The bench run ``test=workload``
 (55 MS/s over all bins and banks with back-to-back hits, every record
 against the model) and ``test=saturate`` (strobes faster than the store,
 ``cycles_per_strobe`` at most 2.0) cover the schedule and the throughput.
-Neither has been run yet.
+Both pass, and the saturate run measures 2.000 cycles per strobe.

@@ -15,24 +15,26 @@ AND gates beside the capture register, and the mux is an AND-OR with a per-pair 
 across channels. The moments multipliers have registered inputs and outputs, and the unwrap's bin
 multiply is split into partial products, their sum and the shift in three stages. CORDIC_ITERATIONS
 is 12, the count within 12 to 18 that comes nearest the 30,000-cell estimate. The CORDIC and unwrap
-pipelines are split across neighbouring scan-group clocks, which balanced the chains.
+pipelines are split across neighbouring scan-group clocks, which balanced the chains. The worst
+clk_core path is now CONTROL.SOFT_RESET to a bank's A_MEN.
 
 The run used the flow of commit dd5867b on the RTL of commit af63e48, in the build folder
-build/rtl_timing (placement run 7 there).
+build/rtl_timing (placement run 8 there, the last of eight runs that the RTL changes took, whose
+worst clk_core slack ranged from -0.91 to +0.45 ns as small changes moved placement).
 
 .. code-block:: text
 
-   placed: setup wns -3.817 ns tns -32.84 ns, hold wns 0.110 ns
-     clk_core        0.451 ns  u_core.u_unwrap.low_sum[27]$_DFF_PN0_/D
-     clk_rd         -3.817 ns  rd_data[7]
-   Design area 1901225 um^2 69% utilization.
+   placed: setup wns -3.811 ns tns -32.72 ns, hold wns 0.113 ns
+     clk_core        0.184 ns  u_core.u_store.u_bank5.u_sram/A_MEN
+     clk_rd         -3.811 ns  rd_data[7]
+   Design area 1900417 um^2 69% utilization.
 
 ============================  ===========  ===========
 figure                        placement 1  placement 4
 ============================  ===========  ===========
-clk_core setup WNS (ns)       -3.530       +0.451
-all setup TNS (ns)            -222.75      -32.84
-hold WNS, fast corner (ns)    -0.189       +0.110
+clk_core setup WNS (ns)       -3.530       +0.184
+all setup TNS (ns)            -222.75      -32.72
+hold WNS, fast corner (ns)    -0.189       +0.113
 logic cells (no buffers)      38,804       39,617
 chain lengths (flops)         479 to 673   615 to 631
 utilization of free core      not run      57.1%

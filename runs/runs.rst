@@ -9,15 +9,30 @@ that had not been committed yet, named here by the first digits of their diff.
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 run        stage reached    WNS (ns)  TNS (ns)   hold      overflow  DRC    area (um2)    inputs
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
+synth-1    synthesis        -         -          -         -         -      -             e526d51, af63e48
 place-1    placement        -3.939    -222.75    -0.189    -         -      1,875,239     e526d51
 place-2    placement        -3.807    -38.11     0.109     -         -      1,868,208     e526d51
 cts-1      tree, stopped    -         -          -         -         -      -             e526d51
 place-3    placement        -3.811    -49.64     0.114     -         -      1,893,577     e526d51 + 31fd975d
 cts-2      tree, stopped    -         -          -         -         -      -             e526d51 + 31fd975d
 cts-3      tree and repair  -4.981    -46.0      -1.937    -         -      -             e526d51 + RTL edits
-place-4    placement        -3.817    -32.84     0.110     -         -      1,901,225     af63e48
+place-4    placement        -3.811    -32.72     0.113     -         -      1,900,417     af63e48
+cts-4      clock check      -2.175    -117.86    0.079     88,956    -      1,941,808     dd5867b + RTL edits
+place-5    placed, undone   -3.825    -54.11     0.107     70,544    -      1,892,773     dd5867b + RTL edits
+cts-5      clock check      -3.647    -145.48    0.074     -         -      1,955,739     dd5867b + RTL edits
+cts-6      clock check      -2.175    -120.77    0.079     -         -      1,948,136     dd5867b + RTL edits
+gr-1       global, stopped  -         -          -         103,590   -      -             dd5867b + RTL edits
+place-6    placement        -3.811    -32.72     0.113     48,287    -      1,900,417     af63e48
+cts-7      check failed     -1.667    -19.48     0.079     -         -      1,953,699     af63e48
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 In every placement row the worst slack is the readout port (rd_data against clk_rd), which is timed
 with ideal clocks until the tree is built. The core clock's own worst slack was -3.530, -0.826 and
--0.909 ns in placements 1, 2 and 3, and +0.451 ns in placement 4.
+-0.909 ns in placements 1, 2 and 3, +0.451 ns in placement 4, -1.386 ns in placement 5 (whose order
+of the north strip was put back) and +0.184 ns in placement 6.
+
+From cts-4 on, slack and hold are measured with one corner loaded at a time, since a session with
+both corners gives the divided readout clock a mixture of their latencies. Overflow comes from global
+routing with congestion allowed, for three rounds (place-5, cts-4 and place-6, the last two on their
+placement or tree) or twelve (gr-1, on the cts-5 database). The flow's own global route was stopped
+in both of its runs before it finished. The cts-4 to cts-6 runs used the placement of place-3.

@@ -12,30 +12,36 @@ in `doc/design_review.rst`.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed design of run place-4 (commit af63e48): the pad ring, the eight banks in
+The picture is the placed design of run place-6 (commit af63e48): the pad ring, the eight banks in
 two columns with the spine between them, and the power grid.
 
 ## Status
 
 The design is not signed off. The RTL, the testbench and the flow through detailed placement are
-in place and meet the core clock at placement. The clock tree has not completed, and nothing has
-been routed, so no GDS exists and no whole sign-off run has been made. The RTL freeze has not been
+in place and meet the core clock at placement. On the committed RTL the clock tree misses insertion
+(3.645 ns) and skew (0.950 ns), setup after it is 1.67 ns short, and global routing overflows, so nothing has been routed, no GDS exists
+and no whole sign-off run has been made. The logic came out at 39,617 cells against the plan's
+22,200, and the floorplan does not hold it at the planned density. The RTL freeze has not been
 declared.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS +0.451 ns, TNS 0 | af63e48, place-4 | met at placement |
-| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | -3.817 ns with ideal clocks | af63e48, place-4 | open: judged after the clock tree |
-| hold, fast corner | slack not negative | +0.110 ns at placement, ideal clocks | af63e48, place-4 | open until after the tree |
+| core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS +0.184 ns, TNS 0 | af63e48, place-6 | met at placement |
+| core clock setup after the clock tree | slack not negative | -1.667 ns, TNS -19.48 ns | af63e48, cts-7 | open |
+| shift mode after the clock tree, slow and fast | slack not negative | setup +10.284 and +16.067 ns, hold +0.202 and +0.058 ns | af63e48, cts-7 | met after the tree, not yet routed |
+| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | +0.83 ns after the tree, slow corner alone (-3.811 ns with ideal clocks at placement) | af63e48, cts-7 | met after the tree, not yet routed |
+| hold, fast corner | slack not negative | +0.079 ns after the tree | af63e48, cts-7 | met after the tree, not yet routed |
 | throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | see Verification | met |
 | bench on RTL | every run passes | 11 of 11 runs pass | see Verification | met |
 | coverage of lines and branches | 90% | passed (sign-off check `coverage`) | see Verification | met |
 | mutants | 26 of 30 overall, 14 of 20 in control | see Verification | see Verification | see Verification |
-| logic cells | about 30,000 planned, sign-off size limit 90,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, place-4 synthesis | 12 is the count nearest 30,000 |
+| logic cells | about 30,000 planned, sign-off size limit 90,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, synth-1 | 12 is the count nearest 30,000 |
 | macro area | at least 1,200,819 um2 | eight banks of 150,102.4 um2 | af63e48 | met by construction, not yet measured by sign-off |
 | scan chain balance | within 5% | 615 to 631 flops, 2.6% | af63e48, place-4 | met at placement |
+| regional utilization of the plan | north strip 55%, spine 45%, channels 25% (10 points allowed) | 70.1%, 56.1%, channel rows 96.4% | af63e48, place-4 | open, listed |
 | utilization of the core left free by macros and halos | 53% | 57.1% at a 2,000 x 1,376 um core | af63e48, place-4 | open: the outline is fixed at RTL freeze |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.53 to 3.70 ns group means (cts-3) | dd5867b, cts-3 | open: the tree stage has not completed |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.645 ns and 0.950 ns, bank clock pins 0.43 ns ahead of the registers (3.359 and 0.650 ns on the earlier RTL, cts-4) | af63e48, cts-7 | open, listed |
+| global routing | no overflow | 48,287 after three rounds | af63e48, place-6 | open |
 | static IR drop, two workloads | 1.6% at each workload's power | not run | | open |
 | routing, DRC, LVS, antennas, GDS | clean | not run | | open |
 
@@ -72,7 +78,22 @@ The test command is `make ci`.
 
 ## Open items
 
-The pending list in `signoff/pending` names each check that fails and why. In short: the clock
-tree has not completed (insertion above 3.5 ns in its last run), nothing is routed, the readout
-port is judged only after the tree, the utilization target needs the outline that the RTL freeze
-fixes, and the shift-mode timing and the two IR workloads have not been run.
+The pending list in `signoff/pending` names each of the project's own checks that fails and why.
+No whole sign-off run has been made, so the command's own misses are not listed yet. In short:
+
+- The logic is 39,617 cells against 22,200 planned. The plan's regions and the present outline do
+  not hold it, global routing overflows (48,287 after three rounds, place-6), and the utilization of
+  the free core is 57.1% against 53%. Either the logic is reduced or the outline grows, and that
+  decision comes with the RTL freeze.
+- The clock tree on the committed RTL misses insertion and skew because group 0's tree reaches
+  from the spine to the readout at the east edge (cts-7).
+- Setup after the tree is 1.67 ns short on the bank enables and the unwrap's adders, made worse by
+  legalization after repair (cts-7).
+- Hold repair in shift mode puts delay cells on the shared ends of the read-back and coefficient
+  paths, which costs functional setup (cts-7).
+- Gate-level simulation cannot start: the synthesized netlist splits the bus ports into single
+  bits (`splitnets -ports` in the synthesis script), so the sign-off finds no `strobe_sample`,
+  `strobe_i`, `strobe_q` or `rd_data` port on it.
+- Count saturation of a bin (2^24 hits) is tested by the store's unit testbench only.
+- Nothing is routed, so routing, DRC, LVS, antennas, IR drop for both workloads, power, equivalence
+  and the GDS with seal ring and fill are not run.
