@@ -64,7 +64,7 @@ the self-checking top-level testbench. Model tests run with
      - I'/Q' 18-bit with 4 fraction bits, 20-bit CORDIC datapath, angle with 4 guard bits rounded to 16.
      - Model test ``test_dr9_angle_error`` at the 12 iterations in use: passes. Worst error 5.63 LSB at full scale and 10.2 LSB at a tenth of full scale, against derived bounds of 8.5 and 31.4 LSB.
 
-The reviewers also worked these through and found them sound: the
+The review also worked these through and found them sound: the
 read-modify-write schedule for the bin sequences A,A,A, A,B,A, A,idle,A,
 A,B,B, all banks in turn and one bank with other words; the 40-bit sum and
 48-bit moment widths; 57.5 MS/s against 55 MS/s with a 16-entry FIFO; the SPI
