@@ -24,6 +24,7 @@ cts-6      clock check      -2.175    -120.77    0.079     -         -      1,94
 gr-1       global, stopped  -         -          -         103,590   -      -             dd5867b + RTL edits
 place-6    placement        -3.811    -32.72     0.113     48,287    -      1,900,417     af63e48
 cts-7      check failed     -1.667    -19.48     0.079     -         -      1,953,699     af63e48
+gatesim-1  gate simulation  -         -          -         -         -      -             47bfb65 + synthesis edit
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 In every placement row the worst slack is the readout port (rd_data against clk_rd), which is timed

@@ -33,6 +33,7 @@ declared.
 | hold, fast corner | slack not negative | +0.079 ns after the tree | af63e48, cts-7 | met after the tree, not yet routed |
 | throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | see Verification | met |
 | bench on RTL | every run passes | 11 of 11 runs pass | see Verification | met |
+| bench on the synthesized netlist | every run passes from random starts | 11 of 11 runs, from three random starts and all ones, on a netlist with bus ports kept | 47bfb65 with one synthesis line removed, gatesim-1 | open: the flow's own netlist splits the bus ports |
 | coverage of lines and branches | 90% | passed (sign-off check `coverage`) | see Verification | met |
 | mutants | 26 of 30 overall, 14 of 20 in control | see Verification | see Verification | see Verification |
 | logic cells | about 30,000 planned, sign-off size limit 90,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, synth-1 | 12 is the count nearest 30,000 |
@@ -91,9 +92,10 @@ No whole sign-off run has been made, so the command's own misses are not listed 
   legalization after repair (cts-7).
 - Hold repair in shift mode puts delay cells on the shared ends of the read-back and coefficient
   paths, which costs functional setup (cts-7).
-- Gate-level simulation cannot start: the synthesized netlist splits the bus ports into single
-  bits (`splitnets -ports` in the synthesis script), so the sign-off finds no `strobe_sample`,
-  `strobe_i`, `strobe_q` or `rd_data` port on it.
+- Gate-level simulation cannot start on the flow's netlist, which splits the bus ports into single
+  bits (`splitnets -ports` in the synthesis script). Without that step every bench run passed on
+  the synthesized netlist from three random starts and from all ones (run gatesim-1), but four
+  scripts still look ports up by their split names, so the change is not in the flow yet.
 - Count saturation of a bin (2^24 hits) is tested by the store's unit testbench only.
 - Nothing is routed, so routing, DRC, LVS, antennas, IR drop for both workloads, power, equivalence
   and the GDS with seal ring and fill are not run.
