@@ -18,9 +18,9 @@ two columns with the spine between them, and the power grid.
 ## Status
 
 The design is not signed off. The RTL, the testbench and the flow through detailed placement are
-in place and meet the core clock at placement. On the committed RTL the clock tree misses insertion
-(3.645 ns) and skew (0.950 ns), setup after it is 1.67 ns short, and global routing overflows, so nothing has been routed, no GDS exists
-and no whole sign-off run has been made. The logic came out at 39,617 cells against the plan's
+in place and meet the core clock at placement. On the committed RTL the clock tree misses
+insertion (3.645 ns) and skew (0.950 ns), setup after it is 1.67 ns short, and global routing
+overflows. Nothing has been routed, no GDS exists and no whole sign-off run has been made. The logic came out at 39,617 cells against the plan's
 22,200, and the floorplan does not hold it at the planned density. The RTL freeze has not been
 declared.
 
@@ -31,11 +31,11 @@ declared.
 | shift mode after the clock tree, slow and fast | slack not negative | setup +10.284 and +16.067 ns, hold +0.202 and +0.058 ns | af63e48, cts-7 | met after the tree, not yet routed |
 | readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | +0.83 ns after the tree, slow corner alone (-3.811 ns with ideal clocks at placement) | af63e48, cts-7 | met after the tree, not yet routed |
 | hold, fast corner | slack not negative | +0.079 ns after the tree | af63e48, cts-7 | met after the tree, not yet routed |
-| throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | see Verification | met |
-| bench on RTL | every run passes | 11 of 11 runs pass | see Verification | met |
+| throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | e6e82ea, sign-off bench check in CI | met |
+| bench on RTL | every run passes | 11 of 11 runs pass | e6e82ea, sign-off bench check in CI | met |
 | bench on the synthesized netlist | every run passes from random starts | 11 of 11 runs, from three random starts and all ones, on a netlist with bus ports kept | 47bfb65 with one synthesis line removed, gatesim-1 | open: the flow's own netlist splits the bus ports |
-| coverage of lines and branches | 90% | passed (sign-off check `coverage`) | see Verification | met |
-| mutants | 26 of 30 overall, 14 of 20 in control | see Verification | see Verification | see Verification |
+| coverage of lines and branches | 90% | passed (sign-off check `coverage`) | e6e82ea, CI | met |
+| mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 18 of 20 caught | e6e82ea, CI | met |
 | logic cells | about 30,000 planned, sign-off size limit 90,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, synth-1 | 12 is the count nearest 30,000 |
 | macro area | at least 1,200,819 um2 | eight banks of 150,102.4 um2 | af63e48 | met by construction, not yet measured by sign-off |
 | scan chain balance | within 5% | 615 to 631 flops, 2.6% | af63e48, place-4 | met at placement |
@@ -46,8 +46,9 @@ declared.
 | static IR drop, two workloads | 1.6% at each workload's power | not run | | open |
 | routing, DRC, LVS, antennas, GDS | clean | not run | | open |
 
-Figures from runs under build/ were read from the reports named in `runs/`; each run record gives
-the tool's own lines.
+Figures from runs under build/ were read from the reports named in `runs/`. Each run record gives
+the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean checkout of commit
+e6e82ea with an empty HOME, which passed in 20 minutes.
 
 ## Verification
 
@@ -79,8 +80,9 @@ The test command is `make ci`.
 
 ## Open items
 
-The pending list in `signoff/pending` names each of the project's own checks that fails and why.
-No whole sign-off run has been made, so the command's own misses are not listed yet. In short:
+The pending list in `signoff/pending` names each check known to fail and why: two of the project's
+own checks and the sign-off's gate simulation. No whole sign-off run has been made, so the
+command's other misses are not listed yet. In short:
 
 - The logic is 39,617 cells against 22,200 planned. The plan's regions and the present outline do
   not hold it, global routing overflows (48,287 after three rounds, place-6), and the utilization of
