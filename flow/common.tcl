@@ -37,12 +37,22 @@ proc apply_constraints {sdc} {
   set_dont_use $dont_use_cells
 }
 
-# pad instance on a signal port
-proc pad_of {port} {
-  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $port]]
+# top-level port by its bit name, from a netlist with bus ports or with escaped per-bit ports
+proc port_bterm {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $port]]
+  }
   if {$bterm eq "NULL"} {
     error "no port $port"
   }
+  return $bterm
+}
+
+# pad instance on a signal port
+proc pad_of {port} {
+  set bterm [port_bterm $port]
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT}} {

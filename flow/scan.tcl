@@ -27,7 +27,7 @@ proc clock_group {net} {
 
 proc pad_core_iterm {port} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm [string map {[ \\[ ] \\]} $port]] getNet]
+  set net [[port_bterm $port] getNet]
   foreach iterm [$net getITerms] {
     set pad [$iterm getInst]
     foreach other [$pad getITerms] {

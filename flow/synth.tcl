@@ -81,7 +81,6 @@ autoname
 flatten
 opt_clean -purge
 insbuf -buf sg13g2_buf_1 A X
-splitnets -ports
 opt_clean -purge
 
 tee -o $out/synth_check.txt check -mapped

@@ -19,7 +19,11 @@ proc master_of {iterm} {
 }
 
 proc port_net {port} {
-  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $port]]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $port]]
+  }
   if {$bterm eq "NULL"} {
     error "no port $port"
   }

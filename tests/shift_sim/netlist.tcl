@@ -12,14 +12,23 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical $out_dir/netlist.v
 
-# the netlist has one port for each bit, so the bench connects them by their escaped names
-set ports [open $out_dir/ports.svh w]
-set connections {}
+# write_verilog gathers the bits of a bus into one vector port, which the bench meets with a vector of that name
+set names {}
+set bits 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
-  set name [string map {\\ ""} [$bterm getName]]
-  lappend connections "  .\\$name ($name)"
+  set name [$bterm getName]
+  if {![regexp {^([A-Za-z_]\w*)(\[\d+\])?$} $name -> base]} {
+    error "port $name is neither a scalar nor a bit of a bus"
+  }
+  lappend names $base
+  incr bits
 }
-puts $ports [join [lsort $connections] ",\n"]
+set connections {}
+foreach name [lsort -unique $names] {
+  lappend connections "  .$name\($name\)"
+}
+set ports [open $out_dir/ports.svh w]
+puts $ports [join $connections ",\n"]
 close $ports
-puts "netlist: [llength $connections] ports, $out_dir/netlist.v"
+puts "netlist: [llength $connections] ports of $bits bits, $out_dir/netlist.v"

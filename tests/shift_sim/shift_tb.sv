@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// a port that the bench does not declare must stop the build rather than become an undriven net
+`default_nettype none
+
 module shift_tb;
 
   localparam int CHAINS = 8;
