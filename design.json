@@ -68,7 +68,8 @@
       "+test=overflow",
       "+test=testmode",
       "+test=moments",
-      "+test=phase"
+      "+test=phase",
+      "+test=rearm"
     ]
   },
   "spec": "doc/specification.rst",

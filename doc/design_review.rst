@@ -63,6 +63,21 @@ the self-checking top-level testbench. Model tests run with
      - CORDIC precision. With 16-bit I'/Q' at integer scale, x is about 2,470 for a 1,500-count reference, so shifts of 12 and more give zero and iterations 12 to 15 only add their constants, and a 16-bit angle has no room for the constants past iteration 14.
      - I'/Q' 18-bit with 4 fraction bits, 20-bit CORDIC datapath, angle with 4 guard bits rounded to 16.
      - Model test ``test_dr9_angle_error`` at the 12 iterations in use: passes. Worst error 5.63 LSB at full scale and 10.2 LSB at a tenth of full scale, against derived bounds of 8.5 and 31.4 LSB.
+   * - DR-10
+     - serious
+     - Phase step and time step rounded apart. At M = 66 and N = 511 with strobes 511.3 cycles apart, F rounds 19,660.8 to 19,661 and a D rounded on its own from the true advance is 1,297,613. The residuals average −0.2 LSB, so the mean increment is 13 LSBs short and t falls a bin (8,176 LSBs) behind the true time every 629 strobes with no slip. The plan only says that F and D come from the same interval.
+     - D is computed by the host from the rounded F, D = M·(W·2^16 + F) mod Nf (1,297,626 here), so the mean increment equals the true advance and t differs from the true time by M·(e_n − e_0) only.
+     - Model test ``test_dr10_steps_track_true_time`` (2^20 strobes at this interval against the true strobe time): passes, and shows the separately rounded D a bin behind by strobe 629.
+   * - DR-11
+     - serious
+     - Arm that makes N smaller. An acquisition over N = 65,535 leaves t near 60,000 units, and the next arm loads N = 511 and D = 510 units. If the arm leaves t alone, t falls by about one unit a strobe and stays above the new period for about 59,500 strobes, so every accumulated strobe gets a clamped or wrapped bin. The plan shadows the settings at arm but keeps the unwrap tracking.
+     - The first strobe to enter the I/Q correction after an accepted arm restarts the unwrap with t = 0. Strobes already past that point reach the store during the 512-cycle clear and are discarded.
+     - Model test ``test_dr11_arm_with_smaller_period``: passes. Bench ``test=rearm`` (eight arms while strobes flow, each a further eighth of the strobe spacing later, every record checked): passes. Unit bench of ``tbc_unwrap`` with the load two and three cycles from a strobe: passes.
+   * - DR-12
+     - serious
+     - Outline at RTL freeze. The synthesized logic is 39,617 cells, 0.70 mm² after scan and repair, against the plan's 22,200 cells and 0.53 mm². In the plan's 2,000 x 1,376 µm core the free area was 57% used, the fenced north strip 70%, the channel rows 96%, and global routing overflowed (run place-6): every vertical route must pass the bank block in the spine or a margin, and each 60 µm channel carries about 300 nets along its length.
+     - Core 2,080 x 1,370 µm for 53% of the free area, channels of 100 µm, margins of 130 µm, die 2,880 x 2,170 µm. The placer spreads the logic over the whole core and only the readout is fenced. Every region's rows are planned at 53% with 10 points allowed.
+     - Floorplan check in CI and the measurement script: 53.2% of the free area, every region's rows within 10 points of 53%. Global routing of the placed design (run place-7).
 
 The review also worked these through and found them sound: the
 read-modify-write schedule for the bin sequences A,A,A, A,B,A, A,idle,A,

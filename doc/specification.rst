@@ -340,6 +340,17 @@ enter the I/Q correction after an arm is accepted, restarts the unwrap. Its
 u is 0 and t becomes 0, so it lands in bin 0. Its phase is stored and it is
 never a slip.
 
+An arm may change N, and t then need not lie below the new Nf, as when an
+acquisition over N = 65,535 leaves t near 60,000 units and the next arm
+loads N = 511. The restart sets t to 0 whatever it was, and every later u is
+folded below the new Nf, so every accumulated strobe has t in [0, Nf).
+Strobes already past the I/Q correction when the arm is accepted meet the
+new shadows part way, so their bins are not defined, but all of them reach
+the store during the clear, which lasts at least 512 cycles, far longer than
+the front pipeline, and are discarded. Without the restart, t in this
+example would fall by about one unit a strobe with D = 510 units and take
+about 59,500 strobes to come below Nf.
+
 One correction each way is enough for u because D is below Nf and the
 magnitude of M·r is at most M·2^15 ≤ N·2^15 = Nf/2 (N is at least M), so
 u0 lies in [−Nf/2, 3Nf/2). The loop then needs one correction because t and u are both
@@ -374,6 +385,16 @@ accumulate, whatever the true interval, as long as every residual stays
 within half a turn. A D rounded on its own would add up to M/2 LSBs of error
 on every strobe. The model test ``test_dr2_no_drift`` checks both the exact
 case and this identity over 2^20 strobes at M = 66 and N = 511.
+
+For example, at M = 66 and N = 511 a strobe interval of 66 pattern periods
+plus 0.3 cycle is T = 511.3 cycles, so W = 511 and F = 19,661, rounded from
+19,660.8. Then D = 66·(511·2^16 + 19,661) mod Nf = 1,297,626. The residuals
+average −0.2 LSB, M·r averages −13.2, and the mean u is 1,297,612.8, the
+true advance. The true advance rounded on its own, 1,297,613, would leave the mean
+u 13 LSBs short, so that t falls a whole bin (8,176 LSBs) behind the true
+time after 629 strobes, with no slip to show it. The model test
+``test_dr10_steps_track_true_time`` checks both over a run of 2^20 strobes
+at this interval.
 
 Bin mapping
 -----------
@@ -865,6 +886,8 @@ what it is meant to. The model tests run with
      - checks
    * - ``test_dr2_no_drift``
      - 2^20 strobes at M = 66, N = 511: t equals n·D modulo Nf at every strobe, returns to 0 every 261,632 strobes, the bins repeat with that period, and with phase noise t carries M·(e_n − e_0) only
+   * - ``test_dr10_steps_track_true_time``
+     - 2^20 strobes 511.3 cycles apart at M = 66, N = 511 with F and D as the host settings give them: t stays within M LSBs of the true time, off by exactly M·(e_n − e_0). With the true advance rounded on its own as D, t is a whole bin behind by strobe 629, with no slip
    * - ``test_dr9_angle_error``
      - CORDIC angle error within the bound above, and below 6 LSB at full scale
    * - ``test_dr1_low_negative_residual_near_zero``
@@ -875,6 +898,8 @@ what it is meant to. The model tests run with
      - an advance of 1,030.8 cycles on a 1,023.5-cycle period tracks the true pattern position within 1 LSB of phase
    * - ``test_first_strobe_and_slip_limit``
      - restart on the first strobe, a residual equal to the limit is no slip
+   * - ``test_dr11_arm_with_smaller_period``
+     - an acquisition over N = 65,535 that leaves t near 60,000 units, then an arm with M = 66, N = 511 and D = 510 units: every accumulated strobe has t in [0, Nf) and the bin of that t, from t = 0 on. Had t been carried over the arm, it would have stayed above Nf for all 2,000 strobes
    * - ``test_bin_mapping_bound``
      - the bound and rounding of the bin mapping for 312 periods
    * - ``test_store_saturation``

@@ -43,6 +43,48 @@ def reference_t(t, step, full):
     return (t + step) % full
 
 
+def true_time_track(period_m, period_n, phase_step, time_step, numerator, denominator, count):
+    """Checks t against the true time of strobes numerator/denominator reference cycles apart.
+
+    The phases are the true ones rounded to 16 bits, so e_n, the rounding of strobe n, is at
+    most half an LSB. Returns the first strobe at which t is more than M LSB from the true
+    time, the first at which t differs from the true time by other than M·(e_n − e_0), and
+    the first at which t is a whole bin or more from the true time, each None if there is none,
+    and the number of strobes reported as slips.
+    """
+    full = period_n << 16
+    scaled_full = full * denominator
+    bin_width = full // 4096 * denominator
+    unwrap = unwrap_for(period_m, period_n, phase_step, time_step)
+    bound = identity = bin_off = None
+    slips = 0
+    first_error = 0
+    for index in range(count):
+        # phase in units of 1/denominator LSB, and its rounding to an LSB
+        exact_phase = index * numerator % denominator * 65536
+        phase = (2 * exact_phase + denominator) // (2 * denominator)
+        error = phase * denominator - exact_phase
+        if index == 0:
+            first_error = error
+        slips += unwrap.step(phase & 0xFFFF)[1]
+        true_time = index * numerator * period_m * 65536 % scaled_full
+        offset = (unwrap.t * denominator - true_time + scaled_full // 2) % scaled_full - scaled_full // 2
+        if bound is None and abs(offset) > period_m * denominator:
+            bound = index
+        if identity is None and offset != period_m * (error - first_error):
+            identity = index
+        if bin_off is None and abs(offset) >= bin_width:
+            bin_off = index
+    return bound, identity, bin_off, slips
+
+
+def reference_strobe(turns, rng):
+    """A strobe of a 1,500-count reference at the given phase in turns, with a little noise."""
+    theta = 2 * math.pi * (turns + rng.gauss(0.0, 0.0005))
+    return (rng.randint(-4000, 4000), int(round(1500 * math.cos(theta))),
+            int(round(1500 * math.sin(theta))))
+
+
 class UnwrapTest(unittest.TestCase):
 
     def test_dr2_no_drift(self):
@@ -77,6 +119,30 @@ class UnwrapTest(unittest.TestCase):
             unwrap.step(phase)
             expected = (index * time_step + m * (errors[index] - errors[0])) % full
             self.assertEqual(unwrap.t, expected)
+
+    def test_dr10_steps_track_true_time(self):
+        # 66 pattern periods plus 0.3 cycle at M = 66, N = 511, so 511.3 reference cycles a strobe
+        m, n = 66, 511
+        full = n << 16
+        phase_step, time_step = gen_cases.nominal_steps(m, n, 66, 0.3)
+        self.assertEqual(phase_step, 19661)
+        self.assertEqual(time_step, m * ((511 << 16) + phase_step) % full)
+        self.assertEqual(time_step, 1297626)
+        # the true step is M * 0.3 * 2^16 = 1,297,612.8 LSB, which rounds on its own to 1,297,613
+        separate = (m * 3 * 65536 * 2 + 10) // 20
+        self.assertEqual(separate, 1297613)
+
+        # D from the rounded F: t is the true time plus M times the phase rounding, over 2^20 strobes
+        track = true_time_track(m, n, phase_step, time_step, 5113, 10, 1 << 20)
+        self.assertEqual(track, (None, None, None, 0))
+
+        # D rounded on its own loses 13 LSB a strobe: the same checks fail, and the time is a
+        # whole bin (8,176 LSB) behind the true time after 629 strobes, give or take the M LSB
+        # of phase rounding, with no slip to show it
+        bound, identity, bin_behind, slips = true_time_track(m, n, phase_step, separate, 5113, 10, 2000)
+        self.assertEqual((identity, slips), (1, 0))
+        self.assertLess(bound, 12)
+        self.assertTrue(629 - 6 <= bin_behind <= 629 + 6, bin_behind)
 
     def test_dr1_low_negative_residual_near_zero(self):
         # advance 1023.502 cycles on a 1023.5-cycle period, as in DR-1
@@ -175,6 +241,65 @@ class UnwrapTest(unittest.TestCase):
         self.assertEqual((unwrap.t, bin_index), (0, 0))
         unwrap.step(41000)
         self.assertEqual(unwrap.t, 5 << 16)
+
+    def test_dr11_arm_with_smaller_period(self):
+        # an acquisition over N = 65,535 whose time falls about 4.75 units a strobe from the
+        # top of the period, then an arm with M = 66, N = 511 and D = 510 units (240 cycles)
+        rng = random.Random(11)
+        chip = tbc.Chip()
+        first_settings = {tbc.PERIOD_M: 1, tbc.PERIOD_N: 65535, tbc.SLIP_LIMIT: 0x1000,
+                          tbc.STROBE_TARGET: 1000}
+        first_settings[tbc.PHASE_STEP], first_settings[tbc.TIME_STEP] = \
+            gen_cases.nominal_steps(1, 65535, 0, 65530.25)
+        first_settings[tbc.BIN_SCALE], first_settings[tbc.BIN_SHIFT] = tbc.bin_scale_for(65535)
+        self.assertEqual(first_settings[tbc.TIME_STEP], (65530 << 16) + 16384)
+        for addr, value in first_settings.items():
+            chip.write(addr, value)
+        chip.write(tbc.COMMAND, tbc.COMMAND_ARM)
+        phase = 0.37
+        for _ in range(1100):
+            chip.strobe(*reference_strobe(phase, rng))
+            phase += 0.25
+        self.assertTrue(chip.done)
+        self.assertEqual(chip.read(tbc.STROBE_ACCEPTED), 1000)
+        self.assertGreater(chip.unwrap.t, 59000 << 16)
+
+        m, n = 66, 511
+        full = n << 16
+        phase_step, time_step = gen_cases.nominal_steps(m, n, 0, 240.0)
+        self.assertEqual((phase_step, time_step), (0, 510 << 16))
+        scale, shift = tbc.bin_scale_for(n)
+        for addr, value in ((tbc.PERIOD_M, m), (tbc.PERIOD_N, n), (tbc.PHASE_STEP, phase_step),
+                            (tbc.TIME_STEP, time_step), (tbc.BIN_SCALE, scale),
+                            (tbc.BIN_SHIFT, shift), (tbc.STROBE_TARGET, 2000)):
+            chip.write(addr, value)
+        carried = (chip.unwrap.t, chip.unwrap.prev_phase)
+        chip.write(tbc.COMMAND, tbc.COMMAND_ARM)
+
+        # every accumulated strobe has t in [0, Nf) and the bin of that t, from t = 0 on
+        strobes = [reference_strobe(0.81, rng) for _ in range(2000)]
+        phases = []
+        for index, strobe in enumerate(strobes):
+            bin_index = chip.strobe(*strobe)
+            phases.append(chip.unwrap.prev_phase)
+            t = chip.unwrap.t
+            if index == 0:
+                self.assertEqual((t, bin_index), (0, 0))
+            self.assertLess(t, full)
+            self.assertEqual(bin_index, tbc.map_bin(t, scale, shift))
+        self.assertTrue(chip.done)
+        self.assertEqual(chip.read(tbc.STROBE_ACCEPTED), 2000)
+        self.assertEqual(sum(tbc.word_count(w) for w in chip.store.records()), 2000)
+
+        # with t carried over the arm instead, t stays above Nf for the whole acquisition
+        kept = unwrap_for(m, n, phase_step, time_step)
+        kept.t, kept.prev_phase = carried
+        kept.first = False
+        outside = 0
+        for phase_value in phases:
+            kept.step(phase_value)
+            outside += kept.t >= full
+        self.assertEqual(outside, 2000)
 
 
 class BinMappingTest(unittest.TestCase):

@@ -274,6 +274,215 @@
     end
   endtask
 
+  // settings of the rearm run. The first acquisition has M = 1 and N = 65,535 with D five units short of the
+  // period, so that t falls from the top of the period by about five units a strobe and is near 59,000 units when
+  // the second arm lands. The second has M = 66, N = 511 and D = 510 units. Both take the I/Q as it comes and
+  // a slip limit above any residual, so the generated strobes, whose phases are random, never slip.
+  localparam int REARM_SPAN = 4500;
+  localparam int REARM_FIRST_TARGET = 1000;
+  localparam int REARM_ARM_AT = 1200;
+  localparam int REARM_TARGET = 2000;
+  localparam int REARM_ROUNDS = 8;
+  localparam longint REARM_FIRST_M = 1;
+  localparam longint REARM_FIRST_N = 65535;
+  localparam longint REARM_FIRST_F = 16'h2A5F;
+  localparam longint REARM_FIRST_D = (65535 - 5) << 16;
+  localparam longint REARM_M = 66;
+  localparam longint REARM_N = 511;
+  localparam longint REARM_F = 16'h1234;
+  localparam longint REARM_D = 510 << 16;
+  localparam longint REARM_SLIP_LIMIT = 16'hFFFF;
+
+  longint rearm_phase [0:REARM_SPAN-1];
+
+  // time of strobe last after a restart at strobe restart, under the given settings
+  function automatic longint rearm_time(input int restart, input int last, input longint m, input longint n,
+                                        input longint f, input longint d);
+    longint full;
+    longint t;
+    longint u;
+    full = n <<< 16;
+    t = 0;
+    for (int k = restart + 1; k <= last; k++) begin
+      u = d + m * wrap_bits(rearm_phase[k] - rearm_phase[k - 1] - f, 16);
+      if (u < 0)
+        u = u + full;
+      else if (u >= full)
+        u = u - full;
+      t = t + u;
+      if (t >= full)
+        t = t - full;
+    end
+    return t;
+  endfunction
+
+  // records of strobes first .. first + count - 1 of the second acquisition, after a restart at strobe restart
+  task automatic rearm_records(input int restart, input int first, input int count, input longint scale,
+                               input int shift);
+    longint full;
+    longint t;
+    longint u;
+    int bin;
+    logic [39:0] word;
+    full = REARM_N <<< 16;
+    for (int k = 0; k < RECORDS; k++)
+      case_records[k] = 64'd0;
+    t = 0;
+    for (int k = restart; k < first + count; k++) begin
+      if (k > restart) begin
+        u = REARM_D + REARM_M * wrap_bits(rearm_phase[k] - rearm_phase[k - 1] - REARM_F, 16);
+        if (u < 0)
+          u = u + full;
+        else if (u >= full)
+          u = u - full;
+        t = t + u;
+        if (t >= full)
+          t = t - full;
+      end
+      if (k >= first) begin
+        word = pattern_word(k);
+        bin = int'(((t * scale) >> shift) & 64'hFFF);
+        case_records[bin] = {case_records[bin][63:24] + 40'(signed'(word[37:24])), case_records[bin][23:0] + 24'd1};
+      end
+    end
+  endtask
+
+  function automatic bit records_match();
+    for (int k = 0; k < RECORDS; k++)
+      if (got_records[k] !== case_records[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // an arm with a smaller N while strobes flow, after an acquisition that left t far above the new period. Each
+  // round moves the arm write by an eighth of the strobe spacing, so that the acceptance meets strobes at
+  // different stages of the front pipeline, among them loop updates in flight and strobes between the I/Q
+  // correction and the unwrap. Every record of the second acquisition must be that of a restart at the first
+  // strobe into the I/Q correction after the acceptance. That acceptance follows the write's 40th SCK edge by a
+  // few core cycles, and a strobe enters the I/Q correction a few core cycles after it is driven, so the restart
+  // lies within three strobes of the one driven at that edge. Strobes then inside the CORDIC or the unwrap are
+  // more than three strobes older.
+  task automatic run_rearm();
+    logic [31:0] discarded;
+    logic [31:0] first;
+    longint scale;
+    int shift;
+    longint first_scale;
+    int first_shift;
+    longint carried;
+    int sent_at_arm;
+    int edges;
+    int restart;
+    int match_count;
+    logic [39:0] word;
+    string what;
+    phase_settings = '{32'h0, 32'h0, 32'h4000, 32'h0, 32'h4000};
+    for (int k = 0; k < REARM_SPAN; k++) begin
+      word = pattern_word(k);
+      rearm_phase[k] = reference_phase(word[23:12], word[11:0], phase_settings);
+    end
+    scale = 0;
+    shift = 0;
+    first_scale = 0;
+    first_shift = 0;
+    for (int candidate = 63; candidate >= 0; candidate--) begin
+      if (scale == 0 && ((64'd1 << candidate) / (64'd16 * 64'(REARM_N))) < 64'd1 << 24) begin
+        shift = candidate;
+        scale = longint'((64'd1 << candidate) / (64'd16 * 64'(REARM_N)));
+      end
+      if (first_scale == 0 && ((64'd1 << candidate) / (64'd16 * 64'(REARM_FIRST_N))) < 64'd1 << 24) begin
+        first_shift = candidate;
+        first_scale = longint'((64'd1 << candidate) / (64'd16 * 64'(REARM_FIRST_N)));
+      end
+    end
+    for (int k = 0; k < 5; k++)
+      spi_write(ADDR_OFFSET_I + 7'(k), phase_settings[k]);
+
+    for (int round = 0; round < REARM_ROUNDS; round++) begin
+      what = $sformatf("rearm round %0d", round);
+
+      // the first acquisition, armed with no strobes flowing
+      command(CMD_CLEAR_STATUS);
+      spi_write(ADDR_PERIOD_M, 32'(REARM_FIRST_M));
+      spi_write(ADDR_PERIOD_N, 32'(REARM_FIRST_N));
+      spi_write(ADDR_PHASE_STEP, 32'(REARM_FIRST_F));
+      spi_write(ADDR_TIME_STEP, 32'(REARM_FIRST_D));
+      spi_write(ADDR_BIN_SCALE, 32'(first_scale));
+      spi_write(ADDR_BIN_SHIFT, 32'(first_shift));
+      spi_write(ADDR_SLIP_LIMIT, 32'(REARM_SLIP_LIMIT));
+      spi_write(ADDR_STROBE_TARGET, REARM_FIRST_TARGET);
+      arm_and_wait_acquire(1'b0, what);
+      start_strobes(3, REARM_SPAN, 0);
+
+      // the second acquisition's settings, written while the first runs
+      spi_write(ADDR_PERIOD_M, 32'(REARM_M));
+      spi_write(ADDR_PERIOD_N, 32'(REARM_N));
+      spi_write(ADDR_PHASE_STEP, 32'(REARM_F));
+      spi_write(ADDR_TIME_STEP, 32'(REARM_D));
+      spi_write(ADDR_BIN_SCALE, 32'(scale));
+      spi_write(ADDR_BIN_SHIFT, 32'(shift));
+      spi_write(ADDR_STROBE_TARGET, REARM_TARGET);
+      wait_done_pin(strobe_time_ns(REARM_FIRST_TARGET, 0) + 20000.0, what);
+      expect_register(ADDR_STROBE_ACCEPTED, REARM_FIRST_TARGET, {what, ": STROBE_ACCEPTED of the first acquisition"});
+
+      // the second arm, while strobes flow
+      while (source_sent < REARM_ARM_AT)
+        @(negedge strobe_clk);
+      #(real'(round) * STROBE_55_NS / real'(REARM_ROUNDS));
+      edges = spi_edge40_count;
+      fork
+        command(CMD_ARM);
+        begin
+          wait (spi_edge40_count != edges);
+          sent_at_arm = source_sent;
+        end
+      join
+      wait_state(STATE_ACQUIRE, 20, what);
+      spi_read(ADDR_STROBE_DISCARDED, discarded);
+      first = discarded + 32'(REARM_FIRST_TARGET);
+      if (int'(first) + REARM_TARGET + 200 > REARM_SPAN) begin
+        fail($sformatf("%s: first accepted strobe %0d leaves too few generated strobes", what, first));
+        stop_strobes();
+        return;
+      end
+      source_limit = int'(first) + REARM_TARGET + 200;
+      wait_done_pin(strobe_time_ns(REARM_SPAN, 0) + 20000.0, what);
+      wait_strobes_sent(strobe_time_ns(REARM_SPAN, 0) + 20000.0);
+      idle_cycles(100);
+      expect_status(STATE_IDLE, 1'b1, 32'hF0, 32'd0, {what, " after the second acquisition"});
+      expect_register(ADDR_STROBE_ACCEPTED, REARM_TARGET, {what, ": STROBE_ACCEPTED"});
+      expect_register(ADDR_STROBE_DISCARDED, discarded + 32'd200, {what, ": STROBE_DISCARDED"});
+      expect_register(ADDR_FIFO_DROPPED, 32'd0, {what, ": FIFO_DROPPED"});
+      expect_register(ADDR_SLIP_COUNT, 32'd0, {what, ": SLIP_COUNT"});
+      readout_records(what);
+
+      // exactly one restart near the arm gives the records, and it is within three strobes of the arm write
+      match_count = 0;
+      restart = -1;
+      for (int candidate = sent_at_arm - 12; candidate <= sent_at_arm + 12; candidate++) begin
+        rearm_records(candidate, int'(first), REARM_TARGET, scale, shift);
+        if (records_match()) begin
+          match_count++;
+          restart = candidate;
+        end
+      end
+      if (match_count != 1 || restart < sent_at_arm - 3 || restart > sent_at_arm + 3) begin
+        fail($sformatf("%s: %0d restarts within 12 strobes of strobe %0d give the records, the last at %0d",
+                       what, match_count, sent_at_arm, restart));
+        rearm_records(sent_at_arm, int'(first), REARM_TARGET, scale, shift);
+        compare_records(what);
+      end
+
+      // t as the first acquisition's settings would have carried it to the restart
+      carried = rearm_time(0, restart < 0 ? sent_at_arm : restart, REARM_FIRST_M, REARM_FIRST_N, REARM_FIRST_F,
+                           REARM_FIRST_D);
+      if (carried < (longint'(50000) <<< 16))
+        fail($sformatf("%s: t was only %0d units at the arm", what, carried >>> 16));
+      note($sformatf("%s: restart at strobe %0d, arm written at strobe %0d, first accepted %0d, t %0.1f units before",
+                     what, restart, sent_at_arm, first, real'(carried) / 65536.0));
+    end
+  endtask
+
   task automatic run_workload();
     run_case("workload", 1'b0, 0);
   endtask

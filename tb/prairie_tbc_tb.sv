@@ -611,6 +611,9 @@ module prairie_tbc_tb;
   // test runs
   `include "prairie_tbc_runs.svh"
 
+  // power workload of shift mode, run only when asked for, so it stays out of the bench's list
+  `include "shift_workload.svh"
+
   // watchdog and dispatch, at about twice each run's length
   real watchdog_ns = 3_000_000.0;
 
@@ -623,6 +626,8 @@ module prairie_tbc_tb;
     note($sformatf("run %s, core clock %0.3f ns", test_name, period_ns));
     if (test_name == "unwrap")
       watchdog_ns = 6_000_000.0;
+    if (test_name == "rearm")
+      watchdog_ns = 12_000_000.0;
     fork
       begin
         #(watchdog_ns);
@@ -658,6 +663,8 @@ module prairie_tbc_tb;
       "testmode": run_testmode();
       "moments": run_moments();
       "phase": run_phase();
+      "rearm": run_rearm();
+      "shift_workload": run_shift();
       default: fail({"unknown run ", test_name});
     endcase
     idle_cycles(20);

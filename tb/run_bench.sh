@@ -19,7 +19,7 @@ if ! grep -q "module sg13g2_IOPadIn" tests/sim/kit_cells.sv; then
 fi
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module prairie_tbc_tb -Itb -Irtl \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module prairie_tbc_tb -Itb -Itests -Irtl \
   --x-initial unique --x-assign unique -j 8 \
   --Mdir "$out/obj" -o bench \
   tests/sim/kit_cells.sv $pads \
@@ -27,7 +27,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   rtl/*.sv tb/prairie_tbc_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 tests="$*"
-[ -n "$tests" ] || tests="workload saturate unwrap modes regmap resets mbist overflow testmode moments phase"
+[ -n "$tests" ] || tests="workload saturate unwrap modes regmap resets mbist overflow testmode moments phase rearm"
 
 for test in $tests; do
   "$out/obj/bench" +verilator+seed+1 +test=$test +period_ns=8.696 > "$out/$test.log" 2>&1 &

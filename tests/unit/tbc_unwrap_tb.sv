@@ -446,6 +446,35 @@ module tbc_unwrap_tb;
       end
     end
 
+    // N = 511 with D = 510 units loaded while strobes flow, after strobes over N = 65,535 have taken t down
+    // from the top of the period to about 60,000 units. The load comes with a strobe or between two, at
+    // spacings of two and three cycles, so that strobes stand at every stage and the loop is busy. The
+    // strobes after the load must restart from t = 0, or t would take about 59,500 strobes to fall below Nf.
+    for (int round = 0; round < 4; round++) begin
+      int gap;
+      gap = 2 + round / 2;
+      load(1, 65535, 0, (65535 - 5) << 16, host_scale(65535, 43), 43, 16'hffff, 1'b0, 0);
+      phase = 1000;
+      for (int k = 0; k < 1100; k++) begin
+        phase = phase + $urandom_range(60) - 30;
+        send(phase, k == 0, gap);
+      end
+      if (model_t < (longint'(59000) << 16)) begin
+        $display("FAIL t only %0d units before the load of N = 511", model_t >> 16);
+        errors++;
+      end
+      load(66, 511, 0, 510 << 16, host_scale(511, 36), 36, 16'hffff, 1'(round % 2), phase);
+      for (int k = 0; k < 600; k++) begin
+        phase = phase + $urandom_range(60) - 30;
+        send(phase, 1'b0, gap);
+        if (model_t >= (511 << 16)) begin
+          $display("FAIL model t %0d outside the period of 511 units", model_t);
+          errors++;
+        end
+      end
+      idle(LATENCY);
+    end
+
     idle(LATENCY + 2);
     if (expected_cycle.size() != 0) begin
       $display("FAIL %0d strobes never came out", expected_cycle.size());
