@@ -689,9 +689,12 @@ Die
 A pad cell is 80 µm wide and the ring takes 320 µm from each die edge (seal
 ring offset, bond pad and I/O cell), so a side of length L holds (L − 640)/80
 pads. The north edge, with 26 pads, needs 2,720 µm and the west edge, with
-18, needs 2,080 µm. One spare slot on each gives a pad-limited die of about
-2,800 x 2,160 µm, with 27 slots on the long edges and 19 on the short ones.
-The inside of the ring is 2,160 x 1,520 µm.
+18, needs 2,080 µm, so the pad ring alone would allow a die of about
+2,800 x 2,160 µm. The die is set by the core instead. The core ring sits
+15 µm outside the core and is 45 µm wide, and 20 µm more separate it from
+the pad ring, so the die is the core plus 400 µm on each side,
+2,880 x 2,170 µm. That gives 28 slots on the long edges and 19 on the short
+ones, and I/O fillers close the gaps between pads.
 
 All outputs, ``rd_clk`` included, use ``sg13g2_IOPadOut16mA``, whose tables
 reach 15 pF. Its Liberty load limit of 2.1 pF lies below the 10 pF board
@@ -701,84 +704,90 @@ with that reason. Inputs use ``sg13g2_IOPadIn``.
 Core
 ----
 
-The core is smaller than the ring's inside and is set by utilization, 53% of
-the core area left free by macros and halos. The estimate of cell area is
-3,800 scan flops at 63.5 µm² (``sg13g2_sdfrbpq_1``), 0.24 mm², and about
-26,200 other cells at an average of 11 µm², 0.29 mm², which is 0.53 mm² in
-all. At 53% the cells need 1.00 mm² of free area. Each bank is
-784.48 x 191.34 µm, and with a 20 µm halo it blocks 824.48 x 231.34 µm, so
-the eight banks take 1.53 mm². The core is therefore about 2.53 mm².
+The core is set by utilization, 53% of the core area left free by macros
+and halos, and was fixed at RTL freeze from the placed netlist. After scan
+insertion and design-rule repair the logic holds 46,557 cells with
+0.702 mm² of area, of which 5,007 are scan flops. At 53% the cells need
+1.325 mm² of free area. Each bank is 784.48 x 191.34 µm, and with a 20 µm
+halo it blocks 824.48 x 231.34 µm, so the eight banks take 1.525 mm². The
+core is therefore 2.85 mm².
 
-Its width is set by the bank columns, two of 824.48 µm with a 250 µm spine
-between them, 1,899 µm. Its height is 2.53 mm² / 1.9 mm = 1,330 µm. The
-bank block is four banks, two 60 µm channels and four halos,
-4 x 191.34 + 2 x 60 + 4 x 20 = 965 µm, which leaves 365 µm for the strips.
-The north strip holds about 0.27 mm² of cells at 55%, so it is 260 µm, and
-the south strip takes the remaining 105 µm. The core of 1,900 x 1,330 µm
-leaves 130 µm on the east and west and 95 µm on the north and south inside
-the pad ring for the core ring and the pin routing, and its free area of
-1.001 mm² puts the estimate at 52.9%.
+The banks block Metal1 to Metal4, so every vertical signal has to pass the
+bank block in the spine or in the margins at the core's east and west
+edges, and every signal between a bank channel and the spine runs
+horizontally along the channel. Both set the core's shape. The width is
+two bank columns of 824.48 µm, a 250 µm spine and two margins of 110 µm of
+rows, 2,080 µm. The channels are 100 µm, 60 µm of rows between the halos,
+because each carries the 128 capture register outputs, the 64 write data
+bits and the address and control of its pair along its length. The bank
+block is then 4 x 191.34 + 2 x 100 + 4 x 20 = 1,045 µm high, the south
+strip is 105 µm and the north strip takes the rest of a 1,370 µm core,
+220 µm.
 
-These figures rest on the cell estimate. The outline is fixed at RTL freeze
-from the synthesized area, which has not yet been done.
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - core
+     - 2,080 x 1,370 µm, 2.85 mm²
+   * - banks with halos
+     - 1.525 mm²
+   * - free area
+     - 1.321 mm²
+   * - cells after placement
+     - 0.702 mm², 53.2% of the free area
+   * - die
+     - 2,880 x 2,170 µm
 
 Macros and regions
 ------------------
 
 The banks stand in two columns with a vertical spine between them. Each
 column holds two pairs, and the banks of a pair face each other across a
-60 µm channel, upper bank R0 and lower bank MX, so that every A_DOUT pin has
+100 µm channel, upper bank R0 and lower bank MX, so that every A_DOUT pin has
 its capture register beside it. Only R0 and MX are used because the
 macros' supply pins run vertically on Metal4 and are picked up by horizontal
-Metal5 straps. The banks block Metal1 to Metal4, so vertical signals cross
-the bank block only in the spine and at the core's east and west edges,
-while Metal5 carries horizontal signals over the banks between straps.
-Macros are placed by script on the placement grid. Halos are 20 µm. On the
-three sides away from the channel they are hard placement blockages. In the
-channel they are partial blockages, so that the channel as a whole takes
-cells at its planned 25%.
+Metal5 straps. Metal5 carries horizontal signals over the banks between the
+straps. Macros are placed by script on the placement grid, and no cell is
+placed within the 20 µm halos.
 
-Logic is placed by region, and each region's local utilization is planned
-and reported by the floorplan check.
+The placer spreads the logic over the whole core, timing-driven, at a target
+density of 60%. The readout alone is fenced, in the east margin centred on
+the ``rd_clk`` pad, because its port registers and the ``rd_clk`` divider
+set the data-to-clock mismatch at the east pads. The fence is lifted after
+global placement so that repair and clock buffers are legalized beside
+their nets. Each region's utilization of its rows is planned at the core's
+53% and may exceed that by 10 points. The floorplan check reports it.
 
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 14 18 44 12 12
+   :widths: 20 30 50
 
    * - region
      - size
-     - contents
-     - utilization
-     - cells
+     - planned utilization of rows
    * - north strip
-     - 1,900 x 260 µm
-     - FIFO at the west end beside the strobe pads, I/Q correction, moments, CORDIC toward the spine
-     - 55%
-     - 0.272 mm²
+     - 2,080 x 220 µm
+     - 53%
    * - spine
-     - 250 x 965 µm
-     - unwrap and bin mapping at the top, store datapath (bank mux, forwarding, adder, result register) below
-     - 45%
-     - 0.109 mm²
+     - 250 x 1,045 µm
+     - 53%
    * - channels
-     - four of 784 x 60 µm
-     - capture registers, bank input drivers and hold delay
-     - 25%
-     - 0.047 mm²
+     - four of 784 x 100 µm
+     - 53%
    * - south strip
-     - 1,900 x 105 µm
-     - SPI, registers, MBIST, reset and test control, clock entry
-     - 40%
-     - 0.080 mm²
-   * - east margin
-     - east end of the south strip, beside the readout pads
-     - readout serializer, ``rd_clk`` divider and port registers
-     -
-     - 0.010 mm²
+     - 2,080 x 105 µm
+     - 53%
+   * - west and east margins
+     - two of 130 x 1,045 µm
+     - 53%, the readout fenced in the east margin
 
-The regions hold about 0.52 mm², within 3% of the cell estimate. The
-channels take 512 capture flops (0.033 mm²), about 600 hold delay cells
-(0.010 mm²) and the bank input drivers.
+The check also reports what share of each unit's cells lies in the region
+that the data flow suggests for it (the FIFO, I/Q correction, moments and
+CORDIC in the north strip, unwrap and store in the spine, the capture
+registers in the channels, control in the south strip). That share is
+reported and not checked.
 
 Clock tree and power grid
 =========================

@@ -5,11 +5,12 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# die from the pad ring, core centred and as large as the ring and the core supply ring allow
-set die_width 2800
-set die_height 2160
-set core_width 2000
-set core_height 1380
+# core for 53% utilization of the area that the banks and their halos leave, die from the core,
+# its supply ring and the pad ring
+set die_width 2880
+set die_height 2170
+set core_width 2080
+set core_height 1370
 set core_x [expr {($die_width - $core_width) / 2.0}]
 set core_y [expr {($die_height - $core_height) / 2.0}]
 initialize_floorplan -site CoreSite \
@@ -133,7 +134,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set site_width 0.48
 set row_height 3.78
 set halo 20.0
-set channel 60.0
+set channel 100.0
 set spine 250.0
 set south_strip 105.0
 

@@ -13,9 +13,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 5 $library/$tie
 }
 
-# units fenced along the data flow while the placer spreads them, then set free, so that the
-# buffers of repair and of the clock tree, which join no group, are legalized beside their nets
-set fences [fence_units 0.58]
+# The readout is fenced while the placer spreads the rest, then set free, so that the buffers of
+# repair and of the clock tree, which join no group, are legalized beside their nets.
+set fences [fence_readout 0.58]
 global_placement -timing_driven -density 0.60 -skip_io
 remove_fences $fences
 

@@ -41,12 +41,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Regional utilization is cell area over the region's area as planned, and over its rows outside the
-# halos. Each region may exceed the plan's figure by 10 points, which covers the buffers that repair
-# adds after placement.
-set planned {north_strip 55 spine 45 channels 25 south_strip 40}
+# Regional utilization is cell area over the region's area, and over its rows outside the halos. The
+# placer spreads all but the readout freely, so every region's rows are planned at the whole core's
+# 53%, and none may exceed that by more than 10 points.
+set planned {north_strip 53 spine 53 channels 53 south_strip 53 west_margin 53 east_margin 53}
 set tolerance 10.0
-set highest_on_rows 90.0
 set rows {}
 foreach row [$block getRows] {
   lappend rows [box_of $row]
@@ -80,11 +79,8 @@ dict for {region boxes} $regions {
   set plan [expr {[dict exists $planned $region] ? [dict get $planned $region] : ""}]
   puts [format "%-12s %12.0f %12.0f %12.0f %7.1f%% %7.1f%% %8s" $region [expr {$area / $scale}] [expr {$row_area / $scale}] \
     [expr {$cell_area / $scale}] $utilization $on_rows [expr {$plan eq "" ? "-" : "$plan%"}]]
-  if {$plan ne "" && $utilization > $plan + $tolerance} {
-    fail [format "%s is at %.1f%% utilization, planned %s%% (%.0f points allowed)" $region $utilization $plan $tolerance]
-  }
-  if {$on_rows > $highest_on_rows} {
-    fail [format "%s fills %.1f%% of its rows, above %.0f%%" $region $on_rows $highest_on_rows]
+  if {$plan ne "" && $on_rows > $plan + $tolerance} {
+    fail [format "%s fills %.1f%% of its rows, planned %s%% (%.0f points allowed)" $region $on_rows $plan $tolerance]
   }
 }
 
@@ -241,8 +237,8 @@ dict for {x members} $columns {
     }
     if {$index % 2} {
       set gap [um [expr {[lindex [box_of $macro] 1] - [lindex [box_of $below] 3]}]]
-      if {$gap < 59.0 || $gap > 70.0} {
-        fail "channel under [$macro getName] is [format %.1f $gap] um, planned 60"
+      if {$gap < 99.0 || $gap > 110.0} {
+        fail "channel under [$macro getName] is [format %.1f $gap] um, planned 100"
       }
     }
     set below $macro
@@ -275,7 +271,7 @@ foreach net [$block getNets] {
 # scan chains, traced from each scan in pad through SD and Q to a test mux
 proc core_net {port} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm [string map {[ \\[ ] \\]} $port]]
+  set bterm [port_bterm $port]
   foreach iterm [[$bterm getNet] getITerms] {
     foreach other [[$iterm getInst] getITerms] {
       set net [$other getNet]
