@@ -31,7 +31,7 @@ FINAL := $(BUILD)/final/final.odb
 GDS := $(BUILD)/gds/$(DESIGN_TOP).gds
 
 .PHONY: synth floorplan pdn global place cts global-route route final gds ci ci-flow floorplan-check clock-check \
-  early signoff clean FORCE
+  early signoff ir-shift clean FORCE
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -102,7 +102,6 @@ $(CTS): $(BUILD)/cts/cts.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(PLACED) OUTPUT=$(dir $@)cts_func.odb $(OPENROAD) -log $(dir $@)cts.log flow/cts.tcl
 	STAGE_DIR=$(dir $@) INPUT=$(dir $@)cts_func.odb OUTPUT=$@ $(OPENROAD) -log $(dir $@)shift_hold.log flow/shift_hold.tcl
-	STAGE_DIR=$(dir $@) INPUT=$@ $(OPENROAD) -log $(dir $@)clock_check.log tests/clock_check.tcl
 
 $(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
 	@mkdir -p $(dir $@)
@@ -122,8 +121,8 @@ $(FINAL): $(BUILD)/final/final.hash
 # run-time copy names them. Fill is drawn only inside a seal ring, and its Activ step is skipped
 # because it runs for most of an hour on a die of this size.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DIE_WIDTH := 2800
-DIE_HEIGHT := 2160
+DIE_WIDTH := $(shell awk '/^set die_width/ {print $$3}' flow/floorplan.tcl)
+DIE_HEIGHT := $(shell awk '/^set die_height/ {print $$3}' flow/floorplan.tcl)
 $(GDS): $(BUILD)/gds/gds.hash
 	@mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -166,11 +165,24 @@ floorplan-check: $(PLACED)
 clock-check: $(CTS)
 	STAGE_DIR=$(BUILD)/cts/ INPUT=$(CTS) $(OPENROAD) -log $(BUILD)/cts/clock_check.log tests/clock_check.tcl
 
-# everything from a clean checkout, then the whole sign-off run
+# Everything from a clean checkout: the flow, the whole sign-off run, the shift workload's IR drop and the
+# project's own checks on the final database. Every step runs whatever the ones before it gave, and the
+# summary fails the target at the end if any step failed.
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds floorplan-check clock-check
-	signoff run signoff/$(DESIGN_TOP).toml
+	rm -rf $(BUILD) build/signoff_logs build/signoff_summary.txt
+	tests/signoff_summary.sh run build $(MAKE) gds
+	tests/signoff_summary.sh run signoff signoff run signoff/$(DESIGN_TOP).toml
+	tests/signoff_summary.sh run ir_shift $(MAKE) ir-shift
+	tests/signoff_summary.sh run shift_sim $(MAKE) shift-sim CHECK_DATABASE=$(FINAL)
+	tests/signoff_summary.sh run reset_sim $(MAKE) reset-sim
+	tests/signoff_summary.sh run measure $(MAKE) -k measure measure-clock CHECK_DATABASE=$(FINAL)
+	tests/signoff_summary.sh run floorplan_check $(MAKE) floorplan-check
+	tests/signoff_summary.sh run clock_check $(MAKE) clock-check
+	tests/signoff_summary.sh write
+
+# power and IR drop of the scan shift workload, on the final database of the whole sign-off run
+ir-shift:
+	signoff run signoff/$(DESIGN_TOP).toml -D variant=shift --only power,ir -v -j $(THREADS) --out build/signoff/$(DESIGN_TOP)-shift
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED)

@@ -1,5 +1,10 @@
-include = "signoff/prairie_tbc.limits.toml"
+include = ["signoff/prairie_tbc.limits.toml", "signoff/variants/$variant.toml"]
+name = "prairie_tbc-$variant"
 design = "design.json"
+
+# the power workload and its mode, func or shift
+[vars]
+variant = "func"
 
 [files]
 synth = "build/prairie_tbc/synth/synth.v"
@@ -113,12 +118,8 @@ scheme = "qualified"
 from = ["u_core.u_registers.rd_data"]
 reason = "read word held in the core domain until the acknowledge has crossed"
 
-[power]
-workload = "test=workload"
-mode = "func"
-
 # The pad ring joins the core ring only over TopMetal2 straps on its east and west sides, so each
 # supply pad feeds the grid at the strap nearest to it along the ring (the north pad at both ends).
 [power.sources]
-VDD = [["TopMetal2", 2480.0, 636.0], ["TopMetal2", 320.0, 1016.0], ["TopMetal2", 320.0, 428.0], ["TopMetal2", 2480.0, 448.0], ["TopMetal2", 320.0, 1772.0], ["TopMetal2", 2480.0, 1764.0]]
-VSS = [["TopMetal2", 2457.0, 1602.0], ["TopMetal2", 342.0, 1042.0], ["TopMetal2", 342.0, 454.0], ["TopMetal2", 2457.0, 474.0], ["TopMetal2", 342.0, 1714.0], ["TopMetal2", 2457.0, 1696.0]]
+VDD = [["TopMetal2", 2559.84, 636.0], ["TopMetal2", 320.16, 1016.0], ["TopMetal2", 320.16, 428.0], ["TopMetal2", 2559.84, 448.0], ["TopMetal2", 320.16, 1772.0], ["TopMetal2", 2559.84, 1764.0]]
+VSS = [["TopMetal2", 2537.34, 1602.66], ["TopMetal2", 342.66, 1126.66], ["TopMetal2", 342.66, 454.66], ["TopMetal2", 2537.34, 474.66], ["TopMetal2", 342.66, 1714.66], ["TopMetal2", 2537.34, 1696.66]]

@@ -1,0 +1,4 @@
+# acquisition of the workload case in functional mode
+[power]
+workload = "test=workload"
+mode = "func"

@@ -60,6 +60,12 @@ pattern period), modes (the DR-4 refusals), regmap (the register map and DR-7), 
 overflow, testmode, moments and phase (an arm while strobes flow). Count saturation of a bin needs
 2^24 hits, which a bench run cannot reach. It is tested by the store's unit testbench only.
 
+A further run, shift_workload, fills every scan chain with alternating bits and then shifts at
+25 MHz, as the activity for the power of shift mode. It is left out of the bench's list because the
+chains exist only in the netlist after placement, so on the RTL it checks nothing. The sign-off's
+shift variant names it, and counts its power between the FIGURE lines shift_start_ns and
+shift_end_ns that the run prints.
+
 Unit testbenches under `tests/unit/` cover each unit, and the model's own tests cover DR-1, DR-2
 and DR-9 (`python3 -m unittest model.test_model`).
 
@@ -74,7 +80,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK at `$PDK_ROO
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each stage with its own database under `build/prairie_tbc/` |
 | `make cts`, `make route`, `make final`, `make gds` | the later stages, written but not yet run to completion |
 | `make checks` | the project's own checks: chain description and pin list, shift simulation through every chain, four-state reset simulation, utilization and chain balance, clock insertion and skew |
-| `make signoff` | everything from a clean build folder, then the whole sign-off run |
+| `make signoff` | everything from a clean build folder: the flow to the GDS, the whole sign-off run, the shift workload's power and IR drop, and the project's own checks on the final database, each run whatever the others gave, with one line for each in `build/signoff_summary.txt` |
+| `make ir-shift` | the sign-off's power and IR checks on the shift workload (`-D variant=shift`), once a whole run has made the final database |
 
 The test command is `make ci`.
 
