@@ -11,6 +11,10 @@ ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# detailed routing takes most of the run, so it has eight threads of its own
+ROUTE_THREADS := 8
+ROUTE_OPENROAD ?= openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
 export DESIGN_TOP FLOW_HOME PLATFORM_DIR RTL_FILES THREADS FUNC_SDC SHIFT_SDC ABC_SCRIPT
 BANK := RM_IHPSG13_1P_512x64_c2_bm_bist
 BANK_LIB_DIR := $(BUILD)/kit
@@ -109,7 +113,7 @@ $(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
 
 $(ROUTED): $(BUILD)/route/routed.hash
 	@mkdir -p $(dir $@)
-	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE) OUTPUT=$@ $(OPENROAD) -log $(dir $@)detail_route.log flow/detail_route.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE) OUTPUT=$@ $(ROUTE_OPENROAD) -log $(dir $@)detail_route.log flow/detail_route.tcl
 
 # final database, DEF and netlist from the functional session, and the shift mode's report beside them
 $(FINAL): $(BUILD)/final/final.hash
@@ -118,26 +122,32 @@ $(FINAL): $(BUILD)/final/final.hash
 	STAGE_DIR=$(dir $@) INPUT=$(ROUTED) SDC=$(SHIFT_SDC) MODE=shift $(OPENROAD) -log $(dir $@)final_shift.log flow/final.tcl
 
 # The platform's .lyt lists no LEF files, and KLayout would then look for them beside the DEF, so a
-# run-time copy names them. Fill is drawn only inside a seal ring, and its Activ step is skipped
+# run-time copy names them. The bank's GDS holds eight empty cells, which def2stream.py counts as errors
+# unless they are named. The kit's seal ring cell takes its width along y, so the die's height is passed
+# as the width. Fill is drawn only inside a seal ring: flow/fill.py puts Activ, GatPoly and Metal1 on the
+# open ground, and the kit's filler then fills the metals around them. The kit's own Activ step is skipped
 # because it runs for most of an hour on a die of this size.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_WIDTH := $(shell awk '/^set die_width/ {print $$3}' flow/floorplan.tcl)
 DIE_HEIGHT := $(shell awk '/^set die_height/ {print $$3}' flow/floorplan.tcl)
+BANK_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+STAGE_INPUTS_gds += flow/fill.py
 $(GDS): $(BUILD)/gds/gds.hash
 	@mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(dir $@)sg13g2.lyt --reference-dir $(CURDIR)/$(dir $@) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
 	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(PLATFORM_DIR)/lef/$(BANK).lef
-	klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL:.odb=.def) -rd tech_file=$(dir $@)sg13g2.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= -rd out_file=$(dir $@)streamed.gds \
+	GDS_ALLOW_EMPTY='$(BANK_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL:.odb=.def) \
+	  -rd tech_file=$(dir $@)sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= -rd out_file=$(dir $@)streamed.gds \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/$(BANK).gds" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)stream.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$(DIE_WIDTH) -rd height=$(DIE_HEIGHT) -rd input=$(dir $@)streamed.gds -rd output=$(dir $@)sealed.gds \
+	  -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) -rd input=$(dir $@)streamed.gds -rd output=$(dir $@)sealed.gds \
 	  > $(dir $@)sealring.log 2>&1
+	klayout -b -rd input=$(dir $@)sealed.gds -rd output=$(dir $@)prefilled.gds -r flow/fill.py > $(dir $@)fill.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $(dir $@)sealed.gds > $(dir $@)filler.log 2>&1
+	  -rd output_file=$@ -rd no_activ $(dir $@)prefilled.gds > $(dir $@)filler.log 2>&1
 	klayout -zz -rd input=$@ -rd output=runs/layout.png -r flow/snapshot.py
 
 # the landing checks: model and unit tests, the sign-off's source checks, the flow through placement

@@ -753,11 +753,14 @@ straps. Macros are placed by script on the placement grid, and no cell is
 placed within the 20 µm halos.
 
 The placer spreads the logic over the whole core, timing-driven, at a target
-density of 60%. The readout alone is fenced, in the east margin centred on
-the ``rd_clk`` pad, because its port registers and the ``rd_clk`` divider
-set the data-to-clock mismatch at the east pads. The fence is lifted after
-global placement so that repair and clock buffers are legalized beside
-their nets. Each region's utilization of its rows is planned at the core's
+density of 60%. Two kinds of unit are fenced. The readout sits in the east
+margin centred on the ``rd_clk`` pad, because its port registers and the
+``rd_clk`` divider set the data-to-clock mismatch at the east pads. Each
+channel holds its pair's capture registers, clock gates and bank drivers and
+nothing else, because any other cell there would need routes across the banks
+above and below it, where Metal2 and Metal4 are blocked. The fences are
+lifted after global placement so that repair and clock buffers are legalized
+beside their nets. Each region's utilization of its rows is planned at the core's
 53% and may exceed that by 10 points. The floorplan check reports it.
 
 .. list-table:: Regions
@@ -792,36 +795,56 @@ reported and not checked.
 Clock tree and power grid
 =========================
 
-The ``clk`` pad drives a root buffer, then a pre-placed trunk along the south
-strip and up the spine to the core centre, where the four group muxes and
-their delay chains sit. From the pad near the southwest corner to the
-centre is about 960 µm east and 665 µm north, 1.6 mm of trunk. The tree
-builder makes one subtree per group from the centre, which reaches every
-corner of the core within 1.6 mm. The SRAM clock pins (A_CLK and A_BIST_CLK)
-are group 0 sinks and are clocked about 0.4 ns ahead of the flops, within
-the skew limit. That widens the read-capture margin and eases the banks'
-input hold.
+The ``clk`` pad drives a pre-placed trunk of ``sg13g2_buf_16`` stages along
+the south strip and up the spine to the core centre, where the four group
+muxes and their delay chains sit. From the pad near the southwest corner to
+the centre is about 1.0 mm east and 0.65 mm north.
 
-.. list-table:: Insertion budget, slow corner, functional mode
+Every scan group's registers lie in every region, because the placer spreads
+the units over the core. A tree built over a whole group would put its
+branch points over the banks, and the tree builder moves them to the nearest
+free place, the edge of the spine, up to 1.8 mm of unbuffered wire from the
+registers beyond the banks. The trees are therefore built per area. Each
+group's registers are split by area (sixths of the north and south strips,
+thirds of the spine, each channel, with margin registers in the nearest
+area), and an area with more than 200 of one group's registers is cut along
+its length. Each part has a tap inverter at the centroid of its registers,
+and the tree builder builds a tree on each tap's net alone. Inverting hubs
+beside each group mux, one for each quadrant, feed the taps through chains
+of ``sg13g2_buf_16`` stages at most 600 µm apart that run along the spine
+and the strips, so no clock wire crosses a bank. After the trees are built
+the taps are balanced on the slowest by buffers ahead of them. Taps and hubs
+are inverters because the tree builder skips a net that a buffer drives.
+
+The SRAM clock pins (A_CLK and A_BIST_CLK) and the capture clock gates hang
+on two branches from the end of the trunk. The bank pins are clocked about
+0.4 ns ahead of the group 0 registers, within the skew limit, which widens
+the read-capture margin and eases the banks' input hold, and the capture
+registers come level with the group 0 registers.
+
+.. list-table:: Insertion budget, slow corner, functional mode, from the ``clk`` bond pin
    :header-rows: 1
 
    * - stage
      - delay
-   * - pad and root buffer
-     - 0.4 ns
-   * - trunk, 1.6 mm
-     - 1.0 ns
+   * - pad cell
+     - 0.15 ns
+   * - trunk, 1.65 mm in four stages
+     - 0.95 ns
    * - group clock mux
-     - 0.3 ns
-   * - subtree
-     - 1.5 ns
+     - 0.25 ns
+   * - hub, feed chain and tap
+     - 0.6 to 1.3 ns
+   * - tree of a tap, and balancing to the slowest tap
+     - 0.2 to 0.6 ns
    * - total
-     - 3.2 ns, against 3.5 ns
+     - about 3.2 ns, against 3.5 ns
 
-Skew over all sinks, SRAM pins included, must stay within 0.7 ns, so the
-four subtrees are balanced to each other after the tree is built. In shift
-mode the groups are offset by Δ by design and the limits apply within a
-group.
+Insertion and skew are measured by the project's clock check at the slow
+corner with the late OCV derate, from the bond pin of the ``clk`` pad, so
+the board driver's model ahead of the pad is left out. Skew over all sinks,
+SRAM pins included, must stay within 0.7 ns. In shift mode the groups are
+offset by Δ by design and the limits apply within a group.
 
 The core pads feed a core ring on TopMetal1 and TopMetal2. TopMetal1
 (vertical) and TopMetal2 (horizontal) stripes cross the core, Metal5 straps

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/regions.tcl
 read_physical_views
 read_db $::env(INPUT)
 apply_constraints $::env(FUNC_SDC)
@@ -158,9 +159,157 @@ foreach inst $trunk {
   $inst setPlacementStatus FIRM
 }
 
-# one subtree for each group, for the gated capture clocks and for the strobe, spi and port roots
+# A buffer chain from a driver to a load, laid along the spine or a strip first and then across,
+# with a stage beside the driver and then one every step, so that the driver sees short wires only.
+proc buffered_path {net load from to step name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set stages [expr {int(ceil(double($length) / $step)) - 1}]
+  set loads [list $load]
+  for {set index $stages} {$index >= 0} {incr index -1} {
+    set distance [expr {double($length) * $index / ($stages + 1)}]
+    if {$distance <= $rise} {
+      set point [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $distance)}]]
+    } else {
+      set point [list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $rise))}] $y1]
+    }
+    set buffer [add_buffer sg13g2_buf_16 $net $loads $point ${name}_$index]
+    set loads [list "[$buffer getName]/A"]
+  }
+}
+
+# An inverter with its input left open for the feed, since the tree builder skips a net that a
+# buffer drives. Each tap inverts again what its hub inverted.
+proc add_inverter {net_name loads point name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] $name]
+  set output [odb::dbNet_create $block $net_name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc box_distance {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+  set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+  return [expr {$dx + $dy}]
+}
+
+# The banks fill the middle of the core, so a tree over a whole group puts its branch points on the
+# edge of the spine, up to 1.8 mm of unbuffered wire from the registers they drive. Each group is
+# therefore split into taps, one for each sixth of the strips, each third of the spine and each
+# channel, and the tree builder works inside one tap's area at a time. Registers in the margins go
+# to the nearest area.
+set regions [plan_regions]
+set areas {}
+foreach strip {north_strip south_strip} {
+  lassign [lindex [dict get $regions $strip] 0] x0 y0 x1 y1
+  foreach part {0 1 2 3 4 5} {
+    lappend areas [list ${strip}$part [expr {$x0 + ($x1 - $x0) * $part / 6}] $y0 [expr {$x0 + ($x1 - $x0) * ($part + 1) / 6}] $y1]
+  }
+}
+lassign [lindex [dict get $regions spine] 0] x0 y0 x1 y1
+foreach part {0 1 2} {
+  lappend areas [list spine$part $x0 [expr {$y0 + ($y1 - $y0) * $part / 3}] $x1 [expr {$y0 + ($y1 - $y0) * ($part + 1) / 3}]]
+}
+set index 0
+foreach channel [lsort -integer -index 1 [lsort -integer -index 0 [dict get $regions channels]]] {
+  lappend areas [list channel$index {*}$channel]
+  incr index
+}
+
+set tap_step [expr {600 * $dbu}]
+foreach mux $group_muxes group {0 1 2 3} {
+  set net [output_net $mux]
+  set members [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [string match *.u_mux_*.u_cell [[$iterm getInst] getName]]} continue
+    set point [centre_of [$iterm getInst]]
+    set best ""
+    foreach area $areas {
+      set distance [box_distance $point [lrange $area 1 4]]
+      if {$best eq "" || $distance < $nearest} {
+        set best [lindex $area 0]
+        set nearest $distance
+      }
+    }
+    dict lappend members $best $iterm
+  }
+
+  # areas with many registers are cut into parts of at most 200 along their length
+  set parts [dict create]
+  dict for {area iterms} $members {
+    set box [lrange [lsearch -inline -index 0 $areas $area] 1 4]
+    set count [expr {int(ceil([llength $iterms] / 200.0))}]
+    if {$count <= 1} {
+      dict set parts $area [list $box $iterms]
+      continue
+    }
+    set axis [expr {[string match spine* $area] ? 1 : 0}]
+    set sorted [lsort -real -index 0 [lmap iterm $iterms {list [lindex [centre_of [$iterm getInst]] $axis] $iterm}]]
+    set size [expr {int(ceil([llength $sorted] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set chunk [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      dict set parts ${area}_$part [list $box [lmap entry $chunk {lindex $entry 1}]]
+    }
+  }
+
+  set hub_loads {northwest {} northeast {} southwest {} southeast {}}
+  dict for {area entry} $parts {
+    lassign $entry box iterms
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [centre_of [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign $box x0 y0 x1 y1
+    set x [expr {min($x1, max($x0, round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])))}]
+    set y [expr {min($y1, max($y0, round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])))}]
+    set tap [add_inverter clock_tap_g${group}_$area $iterms [list $x $y] clock_tap_g${group}_$area]
+    dict lappend hub_loads [expr {$y > $centre_y ? "north" : "south"}][expr {$x > $centre_x ? "east" : "west"}] \
+      [list $tap [list $x $y]]
+  }
+
+  # inverting hubs beside the group mux, one for each quadrant's taps, each driving its taps through
+  # buffer chains
+  foreach side {northwest northeast southwest southeast} offset {2 1 -1 -2} {
+    set taps [dict get $hub_loads $side]
+    if {[llength $taps] == 0} continue
+    if {[llength $taps] > 8} {
+      error "group $group has [llength $taps] taps on its $side hub"
+    }
+    set hub_point [list $centre_x [expr {$centre_y + $offset * $row_height}]]
+    set hub [add_inverter clock_hub_g${group}_$side {} $hub_point clock_hub_g${group}_$side]
+    [$hub findITerm A] connect $net
+    foreach entry $taps {
+      lassign $entry tap point
+      [$tap findITerm A] connect [output_net $hub]
+      buffered_path clock_hub_g${group}_$side "[$tap getName]/A" $hub_point $point $tap_step \
+        [string map {clock_tap clock_feed} [$tap getName]]
+    }
+  }
+}
+detailed_placement
+
+# one subtree for each tap, for the gated capture clocks and for the strobe, spi and port roots
 set tree_nets {}
-foreach name {u_mux_group0 u_mux_group1 u_mux_group2 u_mux_group3 u_mux_strobe u_mux_spi u_mux_port} {
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_g* [$inst getName]]} {
+    lappend tree_nets [[output_net $inst] getName]
+  }
+}
+foreach name {u_mux_strobe u_mux_spi u_mux_port} {
   lappend tree_nets [[output_net [inst_of $clocking.$name.u_cell]] getName]
 }
 foreach inst [$block getInsts] {
@@ -170,9 +319,9 @@ foreach inst [$block getInsts] {
 }
 
 # the kit's fanout limit of 8 holds on clock nets as well
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
-  -distance_between_buffers 200 -apply_ndr none
+  -distance_between_buffers 400 -apply_ndr none
 
 # The tree builder gives each test input of the strobe, spi and port muxes a tree of its own, whose
 # root sits at that mux, up to 1 mm from its group mux. A buffer beside the group mux takes that wire,
@@ -247,27 +396,48 @@ proc delay_branch {driver_pin sink_pins target name} {
   return [arrival $sink_pins]
 }
 
-# subtrees balanced on the slowest group by buffers between each mux and its tree
-set group_pins {}
-set group_roots {}
-foreach mux $group_muxes {
-  set net [output_net $mux]
-  lappend group_pins [register_clock_pins $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![string match shift_clock* [[$iterm getInst] getName]]} {
-      lappend group_roots [lindex [pin_names [list $iterm]] 0]
-      break
-    }
+# Every tap is balanced on the slowest tap of all four groups by buffers ahead of it. One buffer on
+# each tap measures its step, then each tap takes the nearest count, in rounds that share one
+# parasitics estimate.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_g* [$inst getName]]} {
+    lappend taps $inst
   }
 }
-set group_arrivals [lmap pins $group_pins {arrival $pins}]
-puts "group arrivals before balancing: [lmap value $group_arrivals {format %.3f $value}] ns"
-set latest [tcl::mathfunc::max {*}$group_arrivals]
-foreach pins $group_pins root $group_roots group {0 1 2 3} {
-  delay_branch $root $pins $latest clock_balance_g$group
+set tap_pins [lmap tap $taps {register_clock_pins [output_net $tap]}]
+set arrivals [lmap pins $tap_pins {arrival $pins}]
+puts "taps before balancing: [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
+set latest [tcl::mathfunc::max {*}$arrivals]
+set counts [lmap value $arrivals {expr {$latest - $value < 0.06 ? 0 : 1}}]
+for {set round 0} {$round < 4 && [tcl::mathfunc::max {*}$counts] > 0} {incr round} {
+  foreach tap $taps count $counts {
+    set input [$tap findITerm A]
+    for {set index 0} {$index < $count} {incr index} {
+      add_buffer sg13g2_buf_4 [[$input getNet] getName] [list "[$tap getName]/A"] [centre_of $tap] [$tap getName]_delay
+    }
+  }
+  estimate_parasitics -placement
+  set next {}
+  foreach pins $tap_pins count $counts before $arrivals {
+    set after [arrival $pins]
+    if {$count == 0} {
+      lappend next 0
+      continue
+    }
+    set step [expr {max(0.06, ($after - $before) / $count)}]
+    lappend next [expr {min(12, max(0, int(round(($latest - $after) / $step))))}]
+  }
+  set counts $next
+  set arrivals [lmap pins $tap_pins {arrival $pins}]
 }
-set group_arrivals [lmap pins $group_pins {arrival $pins}]
-puts "group arrivals after balancing: [lmap value $group_arrivals {format %.3f $value}] ns"
+puts "taps after balancing: [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns"
+
+set group_pins {}
+foreach mux $group_muxes {
+  lappend group_pins [register_clock_pins [output_net $mux]]
+}
+puts "group arrivals: [lmap pins $group_pins {format %.3f [arrival $pins]}] ns"
 
 proc new_buffer {cell name point} {
   set block [ord::get_db_block]

@@ -15,7 +15,7 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 
 # The readout is fenced while the placer spreads the rest, then set free, so that the buffers of
 # repair and of the clock tree, which join no group, are legalized beside their nets.
-set fences [fence_readout 0.58]
+set fences [concat [fence_readout 0.58] [fence_channels]]
 global_placement -timing_driven -density 0.60 -skip_io
 remove_fences $fences
 

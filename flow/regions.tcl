@@ -145,3 +145,41 @@ proc remove_fences {groups} {
     odb::dbRegion_destroy $region
   }
 }
+
+# Each channel holds its pair's capture registers and bank drivers alone while the placer spreads
+# the rest, so that no other logic in a channel needs routes across the banks above and below it.
+proc fence_channels {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach channel [dict get [plan_regions] channels] {
+    lassign $channel x0 y0 x1 y1
+    set pair {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] == $x0 && ([$box yMax] == $y0 || [$box yMin] == $y1)
+          && [regexp {u_bank(\d)\.} [$inst getName] -> bank]} {
+        lappend pair $bank
+      }
+    }
+    set name channel_[join [lsort $pair] ""]
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isCore] && ![$inst isFixed]
+          && [regexp {^u_core\.u_store\.u_bank(\d)\.} [$inst getName] -> bank] && $bank in $pair} {
+        lappend members $inst
+      }
+    }
+    set fence [odb::dbRegion_create $block $name]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence {*}[clip_to_rows $channel]
+    set group [odb::dbGroup_create $fence $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts [format "fence %s: %d cells, %.0f um2" $name [llength $members] [expr {[member_area $members] / [$block getDbUnitsPerMicron] ** 2}]]
+    lappend groups $group
+  }
+  return $groups
+}
+

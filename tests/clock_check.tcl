@@ -38,6 +38,23 @@ if {[llength $sinks] == 0} {
   exit 1
 }
 
+# Insertion counts from the clk pad's bond pin, so the board driver's model ahead of it is left out.
+# Arrivals carry the slow corner's late OCV derate.
+set pad_pins {}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+  if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend pad_pins $pin
+  }
+}
+if {[llength $pad_pins] != 1} {
+  puts "FAIL expected one pad pin on the clk net, found [llength $pad_pins]"
+  exit 1
+}
+set origin [get_property [lindex $pad_pins 0] arrival_max_rise]
+if {$origin eq "" || $origin < 0.0 || $origin > 1.0} {
+  puts "FAIL no usable clock arrival at the clk port ($origin)"
+  exit 1
+}
 set earliest ""
 set latest ""
 set bank_total 0.0
@@ -50,6 +67,7 @@ foreach pin $sinks {
     puts "FAIL [get_full_name $pin] has no clock arrival"
     exit 1
   }
+  set arrival [expr {$arrival - $origin}]
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
     set earliest [list $arrival [get_full_name $pin]]
   }
@@ -69,7 +87,7 @@ set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set report [open $stage_dir/clock_check.txt w]
 foreach line [list \
-  [format "sinks: %d registers, %d bank clock pins" $register_count $bank_count] \
+  [format "sinks: %d registers, %d bank clock pins, times from the clk bond pin at %.3f ns" $register_count $bank_count $origin] \
   [format "earliest: %.3f ns at %s" {*}$earliest] \
   [format "latest: %.3f ns at %s" {*}$latest] \
   [format "mean register arrival %.3f ns, mean bank pin arrival %.3f ns" \
