@@ -42,7 +42,7 @@ the self-checking top-level testbench. Model tests run with
      - serious
      - Floorplan regions. The first outline (1,980 x 1,240 µm) left 215 µm for both strips, so the north strip needed about 95% local utilization while the spine and channels were mostly empty.
      - Outline about 1,900 x 1,330 µm with a 260 µm north strip, unwrap and bin mapping in the spine, 60 µm channels, and a planned local utilization per region.
-     - CI floorplan check reports each region's utilization. Fails in run place-4 (north strip 70.1%, spine 56.1%, channel rows 96.4%), because the logic is 39,617 cells against the 22,200 planned. Listed as a miss.
+     - CI floorplan check reports each region's utilization. Failed in run place-4 (north strip 70.1%, spine 56.1%, channel rows 96.4%), because the logic is 39,617 cells against the 22,200 planned. Superseded by DR-12.
    * - DR-6
      - medium
      - SRAM input hold. A_DIN and A_ADDR hold is 0.9 to 1.4 ns at the slow corner, so about 600 bank input nets miss hold by 0.5 to 1.3 ns, while the plan budgeted setup (which is negative) instead.
@@ -76,8 +76,8 @@ the self-checking top-level testbench. Model tests run with
    * - DR-12
      - serious
      - Outline at RTL freeze. The synthesized logic is 39,617 cells, 0.70 mm² after scan and repair, against the plan's 22,200 cells and 0.53 mm². In the plan's 2,000 x 1,376 µm core the free area was 57% used, the fenced north strip 70%, the channel rows 96%, and global routing overflowed (run place-6): every vertical route must pass the bank block in the spine or a margin, and each 60 µm channel carries about 300 nets along its length.
-     - Core 2,080 x 1,370 µm for 53% of the free area, channels of 100 µm, margins of 130 µm, die 2,880 x 2,170 µm. The placer spreads the logic over the whole core and only the readout is fenced. Every region's rows are planned at 53% with 10 points allowed.
-     - Floorplan check in CI and the measurement script: 53.2% of the free area, every region's rows within 10 points of 53%. Global routing of the placed design (run place-7).
+     - Core 2,080 x 1,370 µm for 53% of the free area, channels of 100 µm, margins of 130 µm, die 2,880 x 2,170 µm. The placer spreads the logic over the whole core. Only the readout, beside the east pads, and each channel's own capture registers and bank drivers are fenced. Every region's rows are planned at 53% with 10 points allowed.
+     - Floorplan check in CI and the measurement script: 53.2% of the free area, every region's rows within 10 points of 53%. Three rounds of global routing on the placed design: 16,405 overflow with the old fences, 2,064 with these (runs place-7 and cts-9).
 
 The review also worked these through and found them sound: the
 read-modify-write schedule for the bin sequences A,A,A, A,B,A, A,idle,A,
@@ -90,3 +90,4 @@ insertion estimates; and the IR estimate. The bench run ``test=workload``
 against the model) and ``test=saturate`` (strobes faster than the store,
 ``cycles_per_strobe`` at most 2.0) cover the schedule and the throughput.
 Both pass, and the saturate run measures 2.000 cycles per strobe.
+
