@@ -504,6 +504,36 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -match_cell_footprint
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Repair buffers the reset trees for fanout with the smallest buffers, whose 1 ns stages left the
+# capture registers 0.7 ns short of recovery. Every buffer behind a reset synchronizer becomes a
+# buf_8.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_reset_*.* [$inst getName]]} {
+    lappend queue [output_net $inst]
+  }
+}
+set resized 0
+set seen [dict create]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength]} continue
+    if {$strength < 8} {
+      $inst swapMaster $strong
+      incr resized
+    }
+    lappend queue [output_net $inst]
+  }
+}
+puts "reset tree buffers resized: $resized"
+
 # Timing repair with the tree in place: setup at the slow corner, then hold at the fast one with
 # margin. Each legalization in the full regions costs 4 to 5% of wire length and most of the repair
 # before it, so the repairs share one legalization at the end.
