@@ -124,9 +124,9 @@ $(FINAL): $(BUILD)/final/final.hash
 # The platform's .lyt lists no LEF files, and KLayout would then look for them beside the DEF, so a
 # run-time copy names them. The bank's GDS holds eight empty cells, which def2stream.py counts as errors
 # unless they are named. The kit's seal ring cell takes its width along y, so the die's height is passed
-# as the width. Fill is drawn only inside a seal ring: flow/fill.py puts Activ, GatPoly and Metal1 on the
-# open ground, and the kit's filler then fills the metals around them. The kit's own Activ step is skipped
-# because it runs for most of an hour on a die of this size.
+# as the width. Fill is drawn only inside a seal ring. The kit's filler draws the metals, and its Activ
+# step is skipped because it runs for most of an hour on a die of this size: flow/fill.py draws Activ
+# and GatPoly in its place.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_WIDTH := $(shell awk '/^set die_width/ {print $$3}' flow/floorplan.tcl)
 DIE_HEIGHT := $(shell awk '/^set die_height/ {print $$3}' flow/floorplan.tcl)
@@ -145,9 +145,9 @@ $(GDS): $(BUILD)/gds/gds.hash
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) -rd input=$(dir $@)streamed.gds -rd output=$(dir $@)sealed.gds \
 	  > $(dir $@)sealring.log 2>&1
-	klayout -b -rd input=$(dir $@)sealed.gds -rd output=$(dir $@)prefilled.gds -r flow/fill.py > $(dir $@)fill.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $(dir $@)prefilled.gds > $(dir $@)filler.log 2>&1
+	  -rd output_file=$(dir $@)metal_filled.gds -rd no_activ $(dir $@)sealed.gds > $(dir $@)filler.log 2>&1
+	klayout -b -rd input=$(dir $@)metal_filled.gds -rd output=$@ -r flow/fill.py > $(dir $@)fill.log 2>&1
 	klayout -zz -rd input=$@ -rd output=runs/layout.png -r flow/snapshot.py
 
 # the landing checks: model and unit tests, the sign-off's source checks, the flow through placement
