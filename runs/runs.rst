@@ -25,7 +25,18 @@ gr-1       global, stopped  -         -          -         103,590   -      -   
 place-6    placement        -3.811    -32.72     0.113     48,287    -      1,900,417     af63e48
 cts-7      check failed     -1.667    -19.48     0.079     -         -      1,953,699     af63e48
 gatesim-1  gate simulation  -         -          -         -         -      -             47bfb65 + synthesis edit
+place-7    placement        -3.829    -32.73     0.104     5,710     -      1,902,983     aece208
+cts-8      tree, scratch    -0.137    -          -         8,599     -      -             aece208 + tree settings
+place-8    placement        -3.765    -33.32     0.045     2,064     -      1,904,271     8ed75e5
+cts-9      tree and repair  -4.536    -73.01     -0.863    5,259     -      2,005,114     7c20e34
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
+
+From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
+with congestion allowed, on the database of the row. For cts-8 the slack is the core clock's alone
+(+0.043 ns on the run with the larger buffers, -0.137 ns on placement 8), and for cts-9 every
+figure is from the session that loads both corners, whose readout ports carry the mixed latency
+described below; the core clock's own setup there is -0.137 ns. cts-9 passes the clock check
+(insertion 3.442 ns, skew 0.552 ns).
 
 In every placement row the worst slack is the readout port (rd_data against clk_rd), which is timed
 with ideal clocks until the tree is built. The core clock's own worst slack was -3.530, -0.826 and
