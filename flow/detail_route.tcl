@@ -7,18 +7,10 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# diodes for what the router left over, then the router again
-set violations [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "antenna violations after routing: $violations"
-if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  check_placement -verbose
-  global_connect
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc $stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-  puts "antenna violations after repair: [check_antennas -report_file $stage_dir/antenna_repaired.rpt]"
-}
+# Diodes after routing need the fillers out and another full routing pass, so what the router
+# leaves is reported here and repaired in a stage of its own.
+puts "antenna violations after routing: [check_antennas -report_file $stage_dir/antenna.rpt]"
 write_db $::env(OUTPUT)

@@ -6,6 +6,18 @@ apply_constraints $::env(SDC)
 set mode $::env(MODE)
 global_connect
 
+# The clock tree stage named each tap's and hub's net after its inverter, and SPEF would read such
+# a net's nodes back as pins of that instance, so the nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from their drivers: $renamed"
+
 # The outputs are written before extraction, which drops the router's patches from the database.
 if {[info exists ::env(OUTPUT)]} {
   write_db $::env(OUTPUT)

@@ -74,6 +74,13 @@ proc clock_group {net} {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[regexp {u_mux_group(\d)\.} [$inst getName] -> group]} break
+
+    # The bank and capture branches hang on the trunk, which carries the undelayed root that group
+    # 0's mux selects in both modes, so a flop reached from the pad alone is in group 0.
+    if {[string match sg13g2_IOPad* [master_of $iterm]]} {
+      set group 0
+      break
+    }
     switch -glob [master_of $iterm] {
       sg13g2_mux2_* { set input A1 }
       sg13g2_*lgcp_* { set input CLK }
