@@ -16,7 +16,7 @@ write_verilog -remove_cells $physical $out_dir/netlist.v
 set names {}
 set bits 0
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
   set name [$bterm getName]
   if {![regexp {^([A-Za-z_]\w*)(\[\d+\])?$} $name -> base]} {
     error "port $name is neither a scalar nor a bit of a bus"
