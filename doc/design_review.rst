@@ -5,7 +5,7 @@ Prairie-TBC design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Each finding below gives the failing case,
 its severity, the fix now in *Prairie-TBC specification* and the test or run
-that covers it, with its state at commit e6e82ea. Bench runs are runs of
+that covers it, with its state at commit ee4e613 (sign-off record signoff-1). Bench runs are runs of
 the self-checking top-level testbench. Model tests run with
 ``python3 -m unittest model.test_model``.
 
@@ -32,7 +32,7 @@ the self-checking top-level testbench. Model tests run with
      - serious
      - Scan groups as first listed held 1,330, 670, 670 and 1,010 flops, so two chains per group gave about 665, 505 and 335 flops against 5% balance. Δ = 1 ns typical is 1.56 ns at slow, so a g0 to g3 read-back needed 4.7 ns of hold padding.
      - Groups cut by flop count along the data flow, backward paths limited to Δ and 2Δ on quasi-static paths, cut redone from synthesized counts.
-     - CI floorplan and scan check (chain lengths within 5%, group membership, no chain crossing a group): chains of 615 to 631 flops, 2.6% apart, in run place-4. Shift-mode hold at the slow and fast corners in sign-off: not yet run.
+     - CI floorplan and scan check (chain lengths within 5%, group membership, no chain crossing a group): chains of 615 to 631 flops, 2.6% apart, in run place-4. Shift-mode hold in the whole sign-off run (signoff-1): met at setup, hold short by up to 0.083 ns on 26 endpoints at the fast corner, listed as a miss.
    * - DR-4
      - serious
      - Store mode changes. Arm during acquisition starts the clear while strobe n's write is due on edge 2n+3, so a cleared word is overwritten with old data. MBIST or readout started during clear or acquisition toggles A_BIST_EN beside a write. Holding the FIFO through the 512-cycle clear drops about 245 strobes and corrupts the residual.
@@ -47,7 +47,7 @@ the self-checking top-level testbench. Model tests run with
      - medium
      - SRAM input hold. A_DIN and A_ADDR hold is 0.9 to 1.4 ns at the slow corner, so about 600 bank input nets miss hold by 0.5 to 1.3 ns, while the plan budgeted setup (which is negative) instead.
      - A_BM tied high, SRAM clock pins about 0.4 ns early within the skew limit, and about 1 ns of hold delay per bank input budgeted in the channels.
-     - Sign-off hold at the slow and fast corners on the bank pins: not yet run. The project's clock check puts the bank pins 0.43 ns ahead of the mean register arrival in run cts-7, whose tree misses the insertion and skew limits.
+     - Sign-off hold (signoff-1): short by up to 0.1025 ns at the slow corner on 17 endpoints, a bank A_DIN pin the worst, listed as a miss. The project's clock check puts the bank pins 0.18 ns ahead of the mean register arrival after the tree (cts-9) and 0.07 ns after extraction (route-1).
    * - DR-7
      - medium
      - ``rst_n`` released during the first byte of a 48-bit read frame leaves 40 to 47 bits, which the SPI slave can decode as a write of the host's don't-care bits.
@@ -57,7 +57,7 @@ the self-checking top-level testbench. Model tests run with
      - medium
      - Output pads. 10 pF exceeds every output pad's Liberty load limit (0.66, 2.1 and 2.6 pF), and a 4 mA pad would use 1.6 ns of the readout's 1.75 ns mismatch budget.
      - All outputs on ``sg13g2_IOPadOut16mA``, outside pins listed under ``[[timing.macro_pin]]`` with the board-load reason.
-     - Sign-off electrical checks and readout port timing at the slow corner. Not yet run.
+     - Readout port timing in signoff-1: +0.323 ns at the slow corner. The electrical check fails there on nets inside the core (listed), not on the output pads.
    * - DR-9
      - medium
      - CORDIC precision. With 16-bit I'/Q' at integer scale, x is about 2,470 for a 1,500-count reference, so shifts of 12 and more give zero and iterations 12 to 15 only add their constants, and a 16-bit angle has no room for the constants past iteration 14.

@@ -29,6 +29,9 @@ place-7    placement        -3.829    -32.73     0.104     5,710     -      1,90
 cts-8      tree, scratch    -0.137    -          -         8,599     -      -             aece208 + tree settings
 place-8    placement        -3.765    -33.32     0.045     2,064     -      1,904,271     8ed75e5
 cts-9      tree and repair  -4.536    -73.01     -0.863    5,259     -      2,005,114     7c20e34
+gr-2       global route     -4.597    -102.19    -0.867    0         -      -             c702777
+route-1    routed, GDS      -4.540    -510.59    -0.936    0         0      2,006,436     ee4e613
+signoff-1  whole sign-off   -3.646    -928.8     -0.1025   0         0      2,006,436     ee4e613
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -37,6 +40,13 @@ with congestion allowed, on the database of the row. For cts-8 the slack is the 
 figure is from the session that loads both corners, whose readout ports carry the mixed latency
 described below; the core clock's own setup there is -0.137 ns. cts-9 passes the clock check
 (insertion 3.442 ns, skew 0.552 ns).
+
+gr-2 and route-1 give the flow's own figures with both corners loaded in one session (route-1
+after extraction); their worst slack is the readout port's mixed-corner figure, and the core
+clock's own worst is -0.769 ns at global route and -2.773 ns after extraction. signoff-1 gives the
+sign-off's figures at the slow corner, one corner at a time: the worst setup (TNS is the sum over the
+898 failing endpoints) and the worst hold over every mode and corner. DRC in that row counts the
+markers of the kit's deck.
 
 In every placement row the worst slack is the readout port (rd_data against clk_rd), which is timed
 with ideal clocks until the tree is built. The core clock's own worst slack was -3.530, -0.826 and

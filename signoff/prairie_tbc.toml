@@ -2,6 +2,9 @@ include = ["signoff/prairie_tbc.limits.toml", "signoff/variants/$variant.toml"]
 name = "prairie_tbc-$variant"
 design = "design.json"
 
+# a flat chip of 50,000 cells and eight banks: every tool gets three times its usual time
+patience = 3
+
 # the power workload and its mode, func or shift
 [vars]
 variant = "func"

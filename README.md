@@ -10,45 +10,64 @@ eight chains in four staggered shift-clock groups. The design is described in
 `doc/specification.rst`, its pins and registers in `doc/interface.rst`, and the review of the plan
 in `doc/design_review.rst`.
 
-![placed layout](runs/placed.png)
+![layout](runs/layout.png)
 
-The picture is the placed design of run place-6 (commit af63e48): the pad ring, the eight banks in
-two columns with the spine between them, and the power grid.
+The picture is the sealed and filled GDS of run route-1 (commit ee4e613): the pad ring, the eight
+banks in two columns with the spine between them, and the core filled with logic, fill and power
+straps.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through detailed placement are
-in place and meet the core clock at placement. On the committed RTL the clock tree misses
-insertion (3.645 ns) and skew (0.950 ns), setup after it is 1.67 ns short, and global routing
-overflows. Nothing has been routed, no GDS exists and no whole sign-off run has been made. The logic came out at 39,617 cells against the plan's
-22,200, and the floorplan does not hold it at the planned density. The RTL freeze has not been
-declared.
+The design is not signed off. This pass took the whole chip from synthesis to a routed, sealed and
+filled GDS with no routing violation (run route-1, commit ee4e613) and made the first whole sign-off
+run on it (record signoff-1), which ended SIGNOFF FAIL with 22 checks passed, DRC and LVS among
+them. The failing checks are crossings, routing, antenna, slack, clocks and electrical, each now
+in `signoff/pending` with its figure and cause, and gatesim, which failed only because its old
+pending row had to go (every bench run passed on both netlists). The run was not repeated with the
+new pending list. The main open items are timing after routing (setup -3.646 ns, recovery
+-0.799 ns, small hold misses), slew, capacitance and fanout on nets that routing made long, 36
+antenna violations and clock skew after extraction (0.791 ns); see Open items.
+
+The RTL is frozen at commit af63e48: nothing under `rtl/` has changed since, and the runs of this
+pass called for no RTL change. The outline that 53% utilization gives is derived in
+`doc/specification.rst` (Chip and floorplan, Core): a core of 2,080 x 1,370 um, whose free area the
+placed logic fills to 53.2%, and a die of 2,880 x 2,170 um. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS +0.184 ns, TNS 0 | af63e48, place-6 | met at placement |
-| core clock setup after the clock tree | slack not negative | -1.667 ns, TNS -19.48 ns | af63e48, cts-7 | open |
-| shift mode after the clock tree, slow and fast | slack not negative | setup +10.284 and +16.067 ns, hold +0.202 and +0.058 ns | af63e48, cts-7 | met after the tree, not yet routed |
-| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | +0.83 ns after the tree, slow corner alone (-3.811 ns with ideal clocks at placement) | af63e48, cts-7 | met after the tree, not yet routed |
-| hold, fast corner | slack not negative | +0.079 ns after the tree | af63e48, cts-7 | met after the tree, not yet routed |
-| throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | e6e82ea, sign-off bench check in CI | met |
-| bench on RTL | every run passes | 11 of 11 runs pass | e6e82ea, sign-off bench check in CI | met |
-| bench on the synthesized netlist | every run passes from random starts | 11 of 11 runs, from three random starts and all ones, on a netlist with bus ports kept | 47bfb65 with one synthesis line removed, gatesim-1 | open: the flow's own netlist splits the bus ports |
-| coverage of lines and branches | 90% | passed (sign-off check `coverage`) | e6e82ea, CI | met |
-| mutants | 26 of 30 overall, 14 of 20 in control logic | 26 of 30 and 18 of 20 caught | e6e82ea, CI | met |
-| logic cells | about 30,000 planned, sign-off size limit 90,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, synth-1 | 12 is the count nearest 30,000 |
-| macro area | at least 1,200,819 um2 | eight banks of 150,102.4 um2 | af63e48 | met by construction, not yet measured by sign-off |
-| scan chain balance | within 5% | 615 to 631 flops, 2.6% | af63e48, place-4 | met at placement |
-| regional utilization of the plan | north strip 55%, spine 45%, channels 25% (10 points allowed) | 70.1%, 56.1%, channel rows 96.4% | af63e48, place-4 | open, listed |
-| utilization of the core left free by macros and halos | 53% | 57.1% at a 2,000 x 1,376 um core | af63e48, place-4 | open: the outline is fixed at RTL freeze |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.645 ns and 0.950 ns, bank clock pins 0.43 ns ahead of the registers (3.359 and 0.650 ns on the earlier RTL, cts-4) | af63e48, cts-7 | open, listed |
-| global routing | no overflow | 48,287 after three rounds | af63e48, place-6 | open |
-| static IR drop, two workloads | 1.6% at each workload's power | not run | | open |
-| routing, DRC, LVS, antennas, GDS | clean | not run | | open |
+| core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS -0.383 ns | 8ed75e5, place-8 | met at placement |
+| core clock setup after the clock tree | slack not negative | -0.137 ns, both corners loaded | 7c20e34, cts-9 | open |
+| setup, hold and recovery after routing, every mode and corner | slack not negative | setup -3.646 ns, recovery -0.799 ns, hold -0.1025 ns at worst; shift setup met | ee4e613, signoff-1 | open, listed |
+| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | +0.323 ns at the slow corner (rd_data[6]) | ee4e613, signoff-1 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 437, 128 and 37 pins over | ee4e613, signoff-1 | open, listed |
+| throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | ee4e613, signoff-1 goals | met |
+| bench on RTL | every run passes | 12 of 12 runs | ee4e613, signoff-1 and CI | met |
+| bench on the synthesized and final netlists | every run from random starts and all ones | every run passes | ee4e613, signoff-1 | met |
+| coverage of lines and branches | 90% | passed (sign-off check `coverage`) | ee4e613, signoff-1 and CI | met |
+| mutants | 85% of 30, 70% of 20 in control logic | passed | ee4e613, signoff-1 and CI | met |
+| equivalence, RTL match, structure | proved | passed | ee4e613, signoff-1 | met |
+| clock-domain crossings | every crossing listed with its scheme | 51 unlisted (merged Gray bit, soft reset, SPI frame enable) | ee4e613, signoff-1 | open, listed |
+| logic cells | about 30,000 planned; the sign-off allows 1.5 times the locked 60,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, synth-1 | 12 is the count nearest 30,000 |
+| macro area | at least 1,200,819 um2 | 1,200,819 um2, eight banks | ee4e613, signoff-1 goals | met |
+| scan chain balance | within 5% | 615 to 631 flops, 2.6% | ee4e613, route-1 | met |
+| shift simulation through every chain | every chain | 8 chains, 1,327 bits each, on the final netlist | c9607d5, route-1 | met |
+| four-state reset simulation | no control output unknown after reset | passed, 400 cycles | c9607d5 | met |
+| regional utilization | every region's rows within 10 points of 53% | 50.0% to 60.8% | 8ed75e5, place-8 | met |
+| utilization of the core left free by macros and halos | 53% | 53.2% placed (the outline), 61.0% after routing | aece208, place-7; ee4e613, route-1 | met at placement |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.442 and 0.552 ns after the tree; 3.424 and 0.791 ns extracted after routing | 7c20e34, cts-9; ee4e613, route-1 | open, listed |
+| global routing | no overflow | none after 15 rounds | c702777, global-route-2 | met |
+| detailed routing | no violation | none | ee4e613, route-1 | met |
+| antennas | no violation | 36 nets | ee4e613, signoff-1 | open, listed |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the bond pads' TopMetal2 pins | ee4e613, signoff-1 | open, tool |
+| static IR drop, acquisition workload | 1.6% at the workload's power | 0.491% (5.89 mV) at 66.5 mW | ee4e613, signoff-1 | met |
+| static IR drop, shift workload | 1.6% at the workload's power | 0.205% VDD, 0.208% VSS at 55.4 mW | ee4e613, `make ir-shift` | met |
+| DRC, density | no marker | none with the main rules and the density rules; the extra rules left out as at a release, and 844 Pad.fR markers where the bond pads meet their I/O cells noted and not counted by the sign-off | ee4e613, signoff-1 | met |
+| LVS | clean | 24 of 24 items | ee4e613, signoff-1 | met |
 
-Figures from runs under build/ were read from the reports named in `runs/`. Each run record gives
-the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean checkout of commit
-e6e82ea with an empty HOME, which passed in 20 minutes.
+Figures from runs under build/ were read from the reports named in `runs/`, and each run record
+gives the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean clone of
+commit ff02040 with an empty HOME, which passed in 20 minutes.
 
 ## Verification
 
@@ -57,8 +76,9 @@ acquisition against the bit-exact model in `model/`, whose generator writes the 
 `tests/cases/`. Its runs are workload (55 MS/s over all banks with back-to-back hits on one bin,
 the activity for power), saturate (the throughput figure), unwrap (the DR-1 cases, M = 66 and a wide
 pattern period), modes (the DR-4 refusals), regmap (the register map and DR-7), resets, mbist,
-overflow, testmode, moments and phase (an arm while strobes flow). Count saturation of a bin needs
-2^24 hits, which a bench run cannot reach. It is tested by the store's unit testbench only.
+overflow, testmode, moments, phase (an arm while strobes flow) and rearm (DR-11, arms that shrink the
+pattern period while strobes flow). Count saturation of a bin needs 2^24 hits, which a bench run
+cannot reach. It is tested by the store's unit testbench only.
 
 A further run, shift_workload, fills every scan chain with alternating bits and then shifts at
 25 MHz, as the activity for the power of shift mode. It is left out of the bench's list because the
@@ -66,20 +86,23 @@ chains exist only in the netlist after placement, so on the RTL it checks nothin
 shift variant names it, and counts its power between the FIGURE lines shift_start_ns and
 shift_end_ns that the run prints.
 
-Unit testbenches under `tests/unit/` cover each unit, and the model's own tests cover DR-1, DR-2
-and DR-9 (`python3 -m unittest model.test_model`).
+Unit testbenches under `tests/unit/` cover each unit, and the model's own tests cover DR-1, DR-2,
+DR-9, DR-10 and DR-11 (`python3 -m unittest model.test_model`).
 
 ## Building
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6), Yosys with read_slang,
 OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
+`build/` may be a link to a folder elsewhere; every stage reruns when the content of its inputs
+changes.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, run by `.ci/run`: model and unit tests, the sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, the placed-design checks and the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each stage with its own database under `build/prairie_tbc/` |
-| `make cts`, `make route`, `make final`, `make gds` | the later stages, written but not yet run to completion |
+| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | clock tree with timing repair, global routing with antenna repair, detailed routing (eight threads), extraction and the final reports in both modes, and the sealed, filled GDS with `runs/layout.png` |
 | `make checks` | the project's own checks: chain description and pin list, shift simulation through every chain, four-state reset simulation, utilization and chain balance, clock insertion and skew |
+| `make clock-check`, `make floorplan-check` | insertion and skew over every clk_core sink after the tree, and the floorplan and scan targets of the placed design |
 | `make signoff` | everything from a clean build folder: the flow to the GDS, the whole sign-off run, the shift workload's power and IR drop, and the project's own checks on the final database, each run whatever the others gave, with one line for each in `build/signoff_summary.txt` |
 | `make ir-shift` | the sign-off's power and IR checks on the shift workload (`-D variant=shift`), once a whole run has made the final database |
 
@@ -87,24 +110,30 @@ The test command is `make ci`.
 
 ## Open items
 
-The pending list in `signoff/pending` names each check known to fail and why: two of the project's
-own checks and the sign-off's gate simulation. No whole sign-off run has been made, so the
-command's other misses are not listed yet. In short:
+The pending list in `signoff/pending` gives each failing check of the whole sign-off run
+(signoff-1) and each failing own check with its figure and cause. In short:
 
-- The logic is 39,617 cells against 22,200 planned. The plan's regions and the present outline do
-  not hold it, global routing overflows (48,287 after three rounds, place-6), and the utilization of
-  the free core is 57.1% against 53%. Either the logic is reduced or the outline grows, and that
-  decision comes with the RTL freeze.
-- The clock tree on the committed RTL misses insertion and skew because group 0's tree reaches
-  from the spine to the readout at the east edge (cts-7).
-- Setup after the tree is 1.67 ns short on the bank enables and the unwrap's adders, made worse by
-  legalization after repair (cts-7).
-- Hold repair in shift mode puts delay cells on the shared ends of the read-back and coefficient
-  paths, which costs functional setup (cts-7).
-- Gate-level simulation cannot start on the flow's netlist, which splits the bus ports into single
-  bits (`splitnets -ports` in the synthesis script). Without that step every bench run passed on
-  the synthesized netlist from three random starts and from all ones (run gatesim-1), but four
-  scripts still look ports up by their split names, so the change is not in the flow yet.
+- Timing after routing. Setup is 3.65 ns short on the read-record paths from the capture registers
+  through the pair multiplexer, recovery 0.80 ns on the core reset's long wires, and a few hold paths
+  up to 0.10 ns. Cells placed in the fenced channels drive the store's datapath over wires that
+  routing made far longer than placement estimated, and the flow has no repair after global
+  routing. The same wires break slew and capacitance limits. The next step is repair after routing
+  (design rules, setup and hold with extracted parasitics, then an incremental route) as a scripted
+  stage on the routed database.
+- 36 nets break antenna rules after routing. Diodes after routing need the fillers out and another
+  routing pass, which is to be a stage of its own.
+- Clock skew after extraction is 0.791 ns against 0.7 ns, and the bank clock pins lead the registers
+  by 0.07 ns rather than the planned 0.4 ns. Before routing the tree met both limits.
+- 51 crossings need entries: synthesis merged the top bit of each Gray pointer with its binary
+  count, and the soft reset and the SPI frame enable have none. The frame enable's structure must be
+  checked against the reset scheme first.
+- In shift mode the scan port registers' clocks spread by 1.9 ns against the sign-off's 1.2 ns. The
+  eight chains end in four groups whose shift clocks are staggered by design, one step (about
+  1.55 ns at the slow corner) apart, so the check and the specification's staggered shift cannot
+  both hold as they stand.
+- The sign-off counts the bond pads' TopMetal2 pins as signal routing above Metal5 (a `tool:` row).
+  No signal wire lies above Metal5 in the routed database, which the route record and the floorplan
+  check's layer line show.
 - Count saturation of a bin (2^24 hits) is tested by the store's unit testbench only.
-- Nothing is routed, so routing, DRC, LVS, antennas, IR drop for both workloads, power, equivalence
-  and the GDS with seal ring and fill are not run.
+- `make signoff` was written and its steps were run one by one in this pass, not end to end from a
+  clean checkout, which takes about three hours.
