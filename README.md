@@ -7,8 +7,8 @@ with a pipelined CORDIC, unwraps it into time modulo the pattern period and adds
 one of 4,096 bins held in eight 512x64 SRAM banks. The host configures the chip over SPI and reads
 the averaged record through an 8-bit forwarded-clock port. The chip has 76 pads and full scan with
 eight chains in four staggered shift-clock groups. The design is described in
-`doc/specification.rst`, its pins and registers in `doc/interface.rst`, and the review of the plan
-in `doc/design_review.rst`.
+*Prairie-TBC specification*, its pins and registers in *Prairie-TBC interface*, and the review of
+the plan in *Prairie-TBC design review*, all under `doc/`.
 
 ![layout](runs/layout.png)
 
@@ -30,7 +30,7 @@ antenna violations and clock skew after extraction (0.791 ns); see Open items.
 
 The RTL is frozen at commit af63e48: nothing under `rtl/` has changed since, and the runs of this
 pass called for no RTL change. The outline that 53% utilization gives is derived in
-`doc/specification.rst` (Chip and floorplan, Core): a core of 2,080 x 1,370 um, whose free area the
+*Prairie-TBC specification* (Chip and floorplan, Core): a core of 2,080 x 1,370 um, whose free area the
 placed logic fills to 53.2%, and a die of 2,880 x 2,170 um. Later RTL changes need a reason from a
 report, a review or a failing test.
 
@@ -71,7 +71,7 @@ commit ff02040 with an empty HOME, which passed in 20 minutes.
 
 ## Verification
 
-The testbench in `tb/` was written from `doc/interface.rst` and checks every record of each
+The testbench in `tb/` was written from *Prairie-TBC interface* and checks every record of each
 acquisition against the bit-exact model in `model/`, whose generator writes the cases in
 `tests/cases/`. Its runs are workload (55 MS/s over all banks with back-to-back hits on one bin,
 the activity for power), saturate (the throughput figure), unwrap (the DR-1 cases, M = 66 and a wide
