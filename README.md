@@ -67,7 +67,7 @@ report, a review or a failing test.
 
 Figures from runs under build/ were read from the reports named in `runs/`, and each run record
 gives the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean clone of
-commit ff02040 with an empty HOME, which passed in 20 minutes.
+commit c5d02cb with an empty HOME, which passed in 15 minutes.
 
 ## Verification
 
