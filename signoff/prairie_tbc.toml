@@ -65,6 +65,16 @@ from = ["spi_cs_n"]
 to = ["u_core.u_registers.u_cs_sync.meta"]
 reason = "the chip select also enables SPI frames in the core domain through a synchronizer"
 
+# The SPI clock runs only during frames, so its registers take rst_n without a synchronizer. The frame
+# logic leaves reset when spi_cs_n falls, while SCK is still low, and the holding registers change only
+# on frame logic events.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.frame_addr", "u_core.u_spi.frame_read", "u_core.u_spi.miso", "u_core.u_spi.shift_data", "u_core.u_spi.rd_addr", "u_core.u_spi.rd_toggle", "u_core.u_spi.wr_addr", "u_core.u_spi.wr_data", "u_core.u_spi.wr_toggle"]
+modes = ["func"]
+reason = "reset of the SPI domain, whose clock is idle whenever the frame logic leaves reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -82,11 +92,30 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, static during a test session"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_registers.soft_reset"]
+reason = "the soft reset bit joins rst_n ahead of the acquisition reset synchronizers, which release it in each domain"
+
+# Both SPI frame resets come from this enable, which rises only while spi_cs_n is high and so already
+# holds the frame logic in reset, and falls only with rst_n, which resets that logic directly.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_registers.frame_seen"]
+to = ["u_core.u_spi.*"]
+reason = "SPI frame enable, set after spi_cs_n is seen high through a synchronizer and changing only while the frame logic is held in reset"
+
 # strobe to core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.drop_toggle"]
 reason = "Gray write pointer and drop toggle into the core domain"
+
+# Synthesis merges the top bit of each Gray pointer with the equal top bit of its binary count.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_binary[4]", "u_core.u_fifo.read_binary[4]"]
+reason = "top bit of the Gray write and read pointers, held in the binary count's register"
 
 [[crossing]]
 scheme = "qualified"
