@@ -29,12 +29,14 @@ PDN := $(BUILD)/pdn/pdn.odb
 GLOBAL := $(BUILD)/place/global.odb
 PLACED := $(BUILD)/place/placed.odb
 CTS := $(BUILD)/cts/cts.odb
+GLOBAL_ROUTE_FUNC := $(BUILD)/route/global_route_func.odb
 GLOBAL_ROUTE := $(BUILD)/route/global_route.odb
 ROUTED := $(BUILD)/route/routed.odb
+ECO := $(BUILD)/eco/eco.odb
 FINAL := $(BUILD)/final/final.odb
 GDS := $(BUILD)/gds/$(DESIGN_TOP).gds
 
-.PHONY: synth floorplan pdn global place cts global-route route final gds ci ci-flow floorplan-check clock-check \
+.PHONY: synth floorplan pdn global place cts global-route route eco final gds ci ci-flow floorplan-check clock-check \
   early signoff ir-shift clean FORCE
 
 synth: $(SYNTH)
@@ -45,19 +47,24 @@ place: $(PLACED)
 cts: $(CTS)
 global-route: $(GLOBAL_ROUTE)
 route: $(ROUTED)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 
 # A stage reruns when the hash of its inputs' content changes, whatever their dates.
 STAGE_INPUTS_synth := $(RTL_FILES) flow/synth.tcl flow/platform.tcl $(FUNC_SDC) $(ABC_SCRIPT) $(BANK_LIBS)
-STAGE_INPUTS_floorplan := $(SYNTH) flow/floorplan.tcl flow/common.tcl flow/platform.tcl $(BANK_LIBS)
-STAGE_INPUTS_pdn := $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/platform.tcl
-STAGE_INPUTS_global := $(PDN) flow/global_place.tcl flow/regions.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_place := $(GLOBAL) flow/place.tcl flow/scan.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_global_route := $(CTS) flow/global_route.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC)
-STAGE_INPUTS_routed := $(GLOBAL_ROUTE) flow/detail_route.tcl flow/common.tcl flow/platform.tcl
-STAGE_INPUTS_final := $(ROUTED) flow/final.tcl flow/common.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_floorplan := $(SYNTH) flow/floorplan.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(BANK_LIBS)
+STAGE_INPUTS_pdn := $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl
+STAGE_INPUTS_global := $(PDN) flow/global_place.tcl flow/regions.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_place := $(GLOBAL) flow/place.tcl flow/scan.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_global_route_func := $(CTS) flow/global_route.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
+  $(FUNC_SDC)
+STAGE_INPUTS_global_route := $(GLOBAL_ROUTE_FUNC) flow/readout_hold.tcl flow/global_route_shift.tcl flow/hold.tcl \
+  flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_routed := $(GLOBAL_ROUTE) flow/detail_route.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl
+STAGE_INPUTS_eco := $(ROUTED) flow/eco_extract.tcl flow/eco.tcl flow/hold.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC)
+STAGE_INPUTS_final := $(ECO) flow/final.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_gds := $(FINAL) flow/snapshot.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 
 # The bank's Liberty gives A_DOUT's 64 fF limit in farads under a picofarad unit, which stops the resizer.
@@ -71,9 +78,11 @@ $(BUILD)/pdn/pdn.hash: $(FLOORPLAN)
 $(BUILD)/place/global.hash: $(PDN)
 $(BUILD)/place/place.hash: $(GLOBAL)
 $(BUILD)/cts/cts.hash: $(PLACED)
-$(BUILD)/route/global_route.hash: $(CTS)
+$(BUILD)/route/global_route_func.hash: $(CTS)
+$(BUILD)/route/global_route.hash: $(GLOBAL_ROUTE_FUNC)
 $(BUILD)/route/routed.hash: $(GLOBAL_ROUTE)
-$(BUILD)/final/final.hash: $(ROUTED)
+$(BUILD)/eco/eco.hash: $(ROUTED)
+$(BUILD)/final/final.hash: $(ECO)
 $(BUILD)/gds/gds.hash: $(FINAL)
 
 $(BUILD)/%.hash: FORCE
@@ -107,19 +116,32 @@ $(CTS): $(BUILD)/cts/cts.hash
 	STAGE_DIR=$(dir $@) INPUT=$(PLACED) OUTPUT=$(dir $@)cts_func.odb $(OPENROAD) -log $(dir $@)cts.log flow/cts.tcl
 	STAGE_DIR=$(dir $@) INPUT=$(dir $@)cts_func.odb OUTPUT=$@ $(OPENROAD) -log $(dir $@)shift_hold.log flow/shift_hold.tcl
 
-$(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
+$(GLOBAL_ROUTE_FUNC): $(BUILD)/route/global_route_func.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(CTS) OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route.log flow/global_route.tcl
+
+# readout port register hold in a session with the fast corner alone, then shift-mode hold and antennas
+$(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
+	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE_FUNC) OUTPUT=$(dir $@)readout_hold.odb $(OPENROAD) \
+	  -log $(dir $@)readout_hold.log flow/readout_hold.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)readout_hold.odb OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route_shift.log \
+	  flow/global_route_shift.tcl
 
 $(ROUTED): $(BUILD)/route/routed.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE) OUTPUT=$@ $(ROUTE_OPENROAD) -log $(dir $@)detail_route.log flow/detail_route.tcl
 
+# repair on the extracted wires of the routed chip, with an incremental route
+$(ECO): $(BUILD)/eco/eco.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(ROUTED) OUTPUT=$(dir $@)named.odb $(OPENROAD) -log $(dir $@)eco_extract.log flow/eco_extract.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)named.odb OUTPUT=$@ $(ROUTE_OPENROAD) -log $(dir $@)eco.log flow/eco.tcl
+
 # final database, DEF and netlist from the functional session, and the shift mode's report beside them
 $(FINAL): $(BUILD)/final/final.hash
 	@mkdir -p $(dir $@)
-	STAGE_DIR=$(dir $@) INPUT=$(ROUTED) OUTPUT=$@ SDC=$(FUNC_SDC) MODE=func $(OPENROAD) -log $(dir $@)final_func.log flow/final.tcl
-	STAGE_DIR=$(dir $@) INPUT=$(ROUTED) SDC=$(SHIFT_SDC) MODE=shift $(OPENROAD) -log $(dir $@)final_shift.log flow/final.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(ECO) OUTPUT=$@ SDC=$(FUNC_SDC) MODE=func $(OPENROAD) -log $(dir $@)final_func.log flow/final.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(ECO) SDC=$(SHIFT_SDC) MODE=shift $(OPENROAD) -log $(dir $@)final_shift.log flow/final.tcl
 
 # The platform's .lyt lists no LEF files, and KLayout would then look for them beside the DEF, so a
 # run-time copy names them. The bank's GDS holds eight empty cells, which def2stream.py counts as errors
@@ -229,7 +251,7 @@ measure: chains
 measure-clock: $(BANK_LIBS)
 ifneq ($(CHECK_CLOCK),)
 	@mkdir -p build/checks
-	STAGE_DIR=build/checks/ INPUT=$(CHECK_DATABASE) $(addprefix SPEF=,$(wildcard $(dir $(CHECK_DATABASE))*.spef)) \
+	STAGE_DIR=build/checks/ INPUT=$(CHECK_DATABASE) $(addprefix SPEF=,$(wildcard $(dir $(CHECK_DATABASE))*_slow.spef)) \
 	  $(OPENROAD) -log build/checks/clock_check.log tests/clock_check.tcl
 else
 	@test -f "$(CHECK_DATABASE)"

@@ -900,6 +900,51 @@ so that the divider flop to pad path and the port register to pad path pass
 the same cells. Multicycle and false paths inside one clock are avoided, and
 any that remain need a proof or a testbench assertion.
 
+Wire parasitics and repair
+--------------------------
+
+The flow estimates wires with values fitted to the sign-off's own extraction,
+because the platform's values put Metal5 at 0.086 fF/µm, and a bank pair's
+word crosses the bank column on Metal5. The fit takes the routed length of
+each net on each layer against its extracted wire capacitance and
+resistance (9,399 nets of run route-1, median error 9% and 0.1%).
+
+.. list-table:: Wire parasitics at the typical corner
+   :header-rows: 1
+
+   * - layer
+     - capacitance
+     - resistance
+   * - Metal2
+     - 0.161 fF/µm
+     - 0.44 Ω/µm
+   * - Metal3
+     - 0.175 fF/µm
+     - 0.44 Ω/µm
+   * - Metal4
+     - 0.186 fF/µm
+     - 0.44 Ω/µm
+   * - Metal5
+     - 0.207 fF/µm
+     - 0.44 Ω/µm
+   * - Via1 to Via4
+     - 
+     - 20 Ω a cut
+
+Capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one,
+as the sign-off does. Placement estimates use 0.20 fF/µm, a tenth above the
+layers' mean, because the shortest tree misses the detours around the banks.
+
+Design rules, setup and hold are repaired after placement, after the clock
+tree, after global routing on the routed wires, and once more after detailed
+routing on extracted wires, each followed by an incremental route. Sessions
+that load both corners give the divided readout clocks the wrong corner's
+latency up to the divider, so paths into ``clk_rd`` and ``clk_rd_port`` are
+left out of repair there. The port registers' hold is set instead in a
+session with the fast corner alone. The nets from each reset synchronizer to
+the root of its buffer tree are held untouched during hold repair, so that
+delay for one branch never lands on the trunk that every register shares.
+
 Verification
 ============
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set design $::env(DESIGN_TOP)
 set stage_dir $::env(STAGE_DIR)
 
@@ -34,7 +35,19 @@ proc apply_constraints {sdc} {
   global platform_dir dont_use_cells
   read_sdc $sdc
   source $platform_dir/setRC.tcl
+  apply_wire_rc {slow fast}
   set_dont_use $dont_use_cells
+}
+
+# Metal2 and Metal3 carry most of the pin access, so the router is told to leave room on them. With
+# 0.65 and 0.5 there, overflow swung between 500 and 2,200 after 20 rounds, as routes pushed off the
+# banks spilled into the pad ring; these settings reach none in 15.
+proc route_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
 }
 
 # top-level port by its bit name, from a netlist with bus ports or with escaped per-bit ports

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/regions.tcl
+source $::env(FLOW_DIR)/hold.tcl
 read_physical_views
 read_db $::env(INPUT)
 apply_constraints $::env(FUNC_SDC)
@@ -323,6 +324,45 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg1
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 \
   -distance_between_buffers 400 -apply_ndr none
 
+# The tree builder leaves each tap's root buffer driving every leaf buffer of its tree directly (up
+# to 32), against the kit's fanout limit of 8. The leaves are halved along the wider side of their
+# spread until each part has 8 at most, and each part gets a buffer at its centre.
+proc split_loads {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {concat [centre_of [$iterm getInst]] [list $iterm]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [output_net $inst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set part 0
+  foreach group [split_loads $loads 8] {
+    set xs [lmap iterm $group {lindex [centre_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [centre_of [$iterm getInst]] 1}]
+    set point [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    add_buffer sg13g2_buf_16 [$net getName] [pin_names $group] $point [$inst getName]_split$part
+    incr part
+  }
+  incr split
+}
+puts "clock nets split for fanout: $split"
+
 # The tree builder gives each test input of the strobe, spi and port muxes a tree of its own, whose
 # root sits at that mux, up to 1 mm from its group mux. A buffer beside the group mux takes that wire,
 # so that the group mux drives only its register tree.
@@ -534,12 +574,55 @@ while {[llength $queue]} {
 }
 puts "reset tree buffers resized: $resized"
 
+# The readout's port registers run on the divided clock, which reaches them about 3 ns after the core
+# registers, so their reset removal needs far more delay than any other reset pin. They get a branch of
+# their own from the reset synchronizer, where hold repair can pad them without delaying the trunk that
+# every store register shares, whose recovery that padding broke (run signoff-1).
+set port_resets {}
+foreach cell [all_registers -clock clk_rd_port -cells] {
+  set iterm [[sta::sta_to_db_inst $cell] findITerm RESET_B]
+  if {$iterm ne "NULL"} {
+    lappend port_resets $iterm
+  }
+}
+set root_net [[lindex $port_resets 0] getNet]
+while {[is_buffer [[$root_net getFirstOutput] getInst]]} {
+  set root_net [[[[$root_net getFirstOutput] getInst] findITerm A] getNet]
+}
+set xs [lmap iterm $port_resets {lindex [centre_of [$iterm getInst]] 0}]
+set ys [lmap iterm $port_resets {lindex [centre_of [$iterm getInst]] 1}]
+set branch [new_buffer sg13g2_buf_8 readout_reset \
+  [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+[$branch findITerm A] connect $root_net
+foreach iterm $port_resets {
+  $iterm disconnect
+  $iterm connect [output_net $branch]
+}
+
+# buffers that the move left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst] || [$inst getName] eq "readout_reset"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    set removed 1
+  }
+}
+puts "readout reset branch: [llength $port_resets] port registers from [$root_net getName]"
+detailed_placement
+
 # Timing repair with the tree in place: setup at the slow corner, then hold at the fast one with
 # margin. Each legalization in the full regions costs 4 to 5% of wire length and most of the repair
 # before it, so the repairs share one legalization at the end.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 50 -max_passes 200
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 40
+repair_setup -repair_tns 50 -max_passes 200
+repair_hold 0.08 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

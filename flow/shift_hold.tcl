@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold.tcl
 read_physical_views
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -8,7 +9,7 @@ report_timing_summary shift_before_hold
 
 # Shift mode staggers the group clocks by up to three delay steps, so the scan inputs and the paths
 # from earlier to later groups need hold delay at both corners. The functional session sees none of it.
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+repair_hold 0.05 40
 detailed_placement
 check_placement -verbose
 

@@ -14,6 +14,8 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
+apply_wire_rc slow
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
