@@ -120,10 +120,12 @@ $(GLOBAL_ROUTE_FUNC): $(BUILD)/route/global_route_func.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(CTS) OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route.log flow/global_route.tcl
 
-# readout port register hold in a session with the fast corner alone, then shift-mode hold and antennas
+# readout port register hold in sessions of one corner each, then shift-mode hold and antennas
 $(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
-	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE_FUNC) OUTPUT=$(dir $@)readout_hold.odb $(OPENROAD) \
-	  -log $(dir $@)readout_hold.log flow/readout_hold.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE_FUNC) OUTPUT=$(dir $@)readout_hold_slow.odb CORNER=slow $(OPENROAD) \
+	  -log $(dir $@)readout_hold_slow.log flow/readout_hold.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)readout_hold_slow.odb OUTPUT=$(dir $@)readout_hold.odb CORNER=fast $(OPENROAD) \
+	  -log $(dir $@)readout_hold_fast.log flow/readout_hold.tcl
 	STAGE_DIR=$(dir $@) INPUT=$(dir $@)readout_hold.odb OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route_shift.log \
 	  flow/global_route_shift.tcl
 

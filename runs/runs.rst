@@ -32,6 +32,12 @@ cts-9      tree and repair  -4.536    -73.01     -0.863    5,259     -      2,00
 gr-2       global route     -4.597    -102.19    -0.867    0         -      -             c702777
 route-1    routed, GDS      -4.540    -510.59    -0.936    0         0      2,006,436     ee4e613
 signoff-1  whole sign-off   -3.646    -928.8     -0.1025   0         0      2,006,436     ee4e613
+cts-10     tree and repair  -4.864    -106.48    -1.248    -         -      2,003,290     f8b6c93 + flow edits
+place-9    placement        -3.765    -33.32     0.045     -         -      1,909,731     7ce674a
+cts-11     tree and repair  -4.826    -45.97     -2.920    -         -      2,000,574     7ce674a
+gr-3       global route     -4.837    -61.36     -2.987    0         -      2,013,926     7ce674a
+route-2    routed, GDS      -4.776    -62.67     -2.902    0         0      2,014,231     7ce674a
+eco-1      eco, not used    -4.783    -233.84    -2.923    -         0      2,014,837     7ce674a
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -58,3 +64,12 @@ both corners gives the divided readout clock a mixture of their latencies. Overf
 routing with congestion allowed, for three rounds (place-5, cts-4 and place-6, the last two on their
 placement or tree) or twelve (gr-1, on the cts-5 database). The flow's own global route was stopped
 in both of its runs before it finished. The cts-4 to cts-6 runs used the placement of place-3.
+
+From cts-10 on, every flow stage estimates wires with the values fitted to the sign-off's
+extraction (run cts-10). In the rows from cts-10 to eco-1 the worst slack and hold are those of the
+session that loads both corners, where the divided readout clocks carry the wrong corner's latency:
+the worst setup is the readout port (``rd_data`` against ``clk_rd``) and the worst hold is the
+readout port registers' removal. The core clock's own worst setup was -0.700 ns in cts-10,
+-0.650 ns in cts-11, -1.487 ns at global route 3, -0.601 ns after extraction of route-2 and
+-2.075 ns after eco-1. Route-2 and eco-1 figures are after extraction as the sign-off extracts.
+
