@@ -936,12 +936,13 @@ as the sign-off does. Placement estimates use 0.20 fF/µm, a tenth above the
 layers' mean, because the shortest tree misses the detours around the banks.
 
 Design rules, setup and hold are repaired after placement, after the clock
-tree, after global routing on the routed wires, and once more after detailed
-routing on extracted wires, each followed by an incremental route. Sessions
-that load both corners give the divided readout clocks the wrong corner's
-latency up to the divider, so paths into ``clk_rd`` and ``clk_rd_port`` are
-left out of repair there. The port registers' hold is set instead in a
-session with the fast corner alone. The nets from each reset synchronizer to
+tree and after global routing on the routed wires, where each repair is
+followed by an incremental route. Sessions that load both corners give the
+divided readout clocks the wrong corner's latency up to the divider, so
+paths into ``clk_rd`` and ``clk_rd_port`` are left out of repair there. The
+hold of the port registers' data, scan and reset inputs is set instead in
+sessions with one corner loaded, once at the slow corner and once at the
+fast one. The nets from each reset synchronizer to
 the root of its buffer tree are held untouched during hold repair, so that
 delay for one branch never lands on the trunk that every register shares.
 

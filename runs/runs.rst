@@ -38,6 +38,7 @@ cts-11     tree and repair  -4.826    -45.97     -2.920    -         -      2,00
 gr-3       global route     -4.837    -61.36     -2.987    0         -      2,013,926     7ce674a
 route-2    routed, GDS      -4.776    -62.67     -2.902    0         0      2,014,231     7ce674a
 eco-1      eco, not used    -4.783    -233.84    -2.923    -         0      2,014,837     7ce674a
+signoff-2  whole sign-off   -0.601    -21.4      -0.875    0         0      2,014,231     7ce674a + 53c1aef
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -72,4 +73,7 @@ the worst setup is the readout port (``rd_data`` against ``clk_rd``) and the wor
 readout port registers' removal. The core clock's own worst setup was -0.700 ns in cts-10,
 -0.650 ns in cts-11, -1.487 ns at global route 3, -0.601 ns after extraction of route-2 and
 -2.075 ns after eco-1. Route-2 and eco-1 figures are after extraction as the sign-off extracts.
+The signoff-2 row gives the sign-off's own figures, one corner at a time: the worst setup at the
+slow corner with the TNS of its 62 failing endpoints, and the worst hold of every corner (the slow
+one, on the readout port registers' scan inputs).
 

@@ -303,6 +303,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set ended 0
   while {$net ne "" && $length < 100000} {
     set next ""
+    set ended 0
     foreach iterm [sinks $net] {
       set pin [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
@@ -315,7 +316,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set ended 1
       }
     }
-    if {$ended || $next eq ""} break
+    # a register that also feeds a functional mux on A1 passes the chain on through SCD
+    if {$next eq ""} break
     set net $next
   }
   if {$length == 0} {

@@ -12,62 +12,80 @@ the plan in *Prairie-TBC design review*, all under `doc/`.
 
 ![layout](runs/layout.png)
 
-The picture is the sealed and filled GDS of run route-1 (commit ee4e613): the pad ring, the eight
-banks in two columns with the spine between them, and the core filled with logic, fill and power
-straps.
+The picture is the sealed and filled GDS of run route-2 (commit 7ce674a's flow): the pad ring, the
+eight banks in two columns with the spine between them, and the core filled with logic, fill and
+power straps.
 
 ## Status
 
-The design is not signed off. This pass took the whole chip from synthesis to a routed, sealed and
-filled GDS with no routing violation (run route-1, commit ee4e613) and made the first whole sign-off
-run on it (record signoff-1), which ended SIGNOFF FAIL with 22 checks passed, DRC and LVS among
-them. The failing checks are crossings, routing, antenna, slack, clocks and electrical, each now
-in `signoff/pending` with its figure and cause, and gatesim, which failed only because its old
-pending row had to go (every bench run passed on both netlists). The run was not repeated with the
-new pending list. The main open items are timing after routing (setup -3.646 ns, recovery
--0.799 ns, small hold misses), slew, capacitance and fanout on nets that routing made long, 36
-antenna violations and clock skew after extraction (0.791 ns); see Open items.
+The design is not signed off. The second whole sign-off run (record signoff-2, on route-2) ended
+SIGNOFF FAIL with 24 checks passed, DRC and LVS among them. Slack, electrical, clocks and routing
+(the `tool:` row) stay open. Antenna failed only because its pending row from signoff-1 was still
+listed, and that row is now removed. Against signoff-1, setup after routing went from -3.646 to
+-0.601 ns (62 endpoints), recovery, antennas and crossings now pass, the own clock check passes
+after extraction, and the design-rule misses fell from 437 slew and 128 capacitance pins to 77 and
+28. Hold got worse, from -0.10 to -0.875 ns, on the readout port registers' scan inputs, which the
+new one-corner hold step for the divided clock did not cover. What remains open is listed in
+`signoff/pending` and under Open items.
 
-The RTL is frozen at commit af63e48: nothing under `rtl/` has changed since, and the runs of this
-pass called for no RTL change. The outline that 53% utilization gives is derived in
-*Prairie-TBC specification* (Chip and floorplan, Core): a core of 2,080 x 1,370 um, whose free area the
-placed logic fills to 53.2%, and a die of 2,880 x 2,170 um. Later RTL changes need a reason from a
+The gain came from three changes to the flow: wire parasitics fitted to the sign-off's own
+extraction (the platform's values put Metal5 at 0.086 fF/um against 0.232 fF/um extracted, run
+cts-10), repair of design rules, setup and hold on the routed wires after global routing (run
+gr-3), and antenna diodes placed by the router in rounds before fill (run route-2). Hold repair no
+longer pads the shared reset trunks, and the divided readout clocks, whose latency is wrong in any
+session that loads both corners, are left out of repair there and handled with one corner loaded.
+
+The RTL is frozen at commit af63e48: nothing under `rtl/` has changed since, and no run of this pass
+called for an RTL change. The outline that 53% utilization gives is derived in
+*Prairie-TBC specification* (Chip and floorplan, Core): a core of 2,080 x 1,370 um, whose free area
+the placed logic fills to 53.2%, and a die of 2,880 x 2,170 um. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS -0.383 ns | 8ed75e5, place-8 | met at placement |
-| core clock setup after the clock tree | slack not negative | -0.137 ns, both corners loaded | 7c20e34, cts-9 | open |
-| setup, hold and recovery after routing, every mode and corner | slack not negative | setup -3.646 ns, recovery -0.799 ns, hold -0.1025 ns at worst; shift setup met | ee4e613, signoff-1 | open, listed |
-| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | +0.323 ns at the slow corner (rd_data[6]) | ee4e613, signoff-1 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 437, 128 and 37 pins over | ee4e613, signoff-1 | open, listed |
-| throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | ee4e613, signoff-1 goals | met |
-| bench on RTL | every run passes | 12 of 12 runs | ee4e613, signoff-1 and CI | met |
-| bench on the synthesized and final netlists | every run from random starts and all ones | every run passes | ee4e613, signoff-1 | met |
-| coverage of lines and branches | 90% | passed (sign-off check `coverage`) | ee4e613, signoff-1 and CI | met |
-| mutants | 85% of 30, 70% of 20 in control logic | passed | ee4e613, signoff-1 and CI | met |
-| equivalence, RTL match, structure | proved | passed | ee4e613, signoff-1 | met |
-| clock-domain crossings | every crossing listed with its scheme | 51 unlisted (merged Gray bit, soft reset, SPI frame enable) | ee4e613, signoff-1 | open, listed |
+| core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS -0.383 ns | 7ce674a, place-9 | met at placement |
+| setup after routing, every mode and corner | slack not negative | -0.601 ns, 62 of 11,233 endpoints, TNS -21.4 ns (func, slow); shift met | 7ce674a, signoff-2 | open, listed |
+| hold after routing | slack not negative | -0.875 ns slow, -0.549 ns typical, -0.387 ns fast, 9 endpoints, all at the readout port registers' scan inputs | 7ce674a, signoff-2 | open, listed |
+| recovery and removal | slack not negative | met | 7ce674a, signoff-2 | met |
+| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | met (sign-off slack check) | 7ce674a, signoff-2 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | slow corner: 77 slew and 28 capacitance pins over, fanout met | 7ce674a, signoff-2 | open, listed |
+| throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | 7ce674a, signoff-2 goals | met |
+| bench on RTL | every run passes | 12 of 12 runs | 7ce674a, signoff-2 and CI | met |
+| bench on the synthesized and final netlists | every run from random starts and all ones | every run passes (gatesim, 24 items) | 7ce674a, signoff-2 | met |
+| coverage of lines and branches | 90% | passed (sign-off check `coverage`) | 7ce674a, signoff-2 and CI | met |
+| mutants | 85% of 30, 70% of 20 in control logic | passed | 7ce674a, signoff-2 and CI | met |
+| equivalence, RTL match, structure | proved | passed | 7ce674a, signoff-2 | met |
+| clock-domain crossings | every crossing listed with its scheme | 18 of 18 entries pass | 7ce674a, signoff-2 | met |
 | logic cells | about 30,000 planned; the sign-off allows 1.5 times the locked 60,000 | 39,617 without buffers, CORDIC_ITERATIONS = 12 | af63e48, synth-1 | 12 is the count nearest 30,000 |
-| macro area | at least 1,200,819 um2 | 1,200,819 um2, eight banks | ee4e613, signoff-1 goals | met |
-| scan chain balance | within 5% | 615 to 631 flops, 2.6% | ee4e613, route-1 | met |
-| shift simulation through every chain | every chain | 8 chains, 1,327 bits each, on the final netlist | c9607d5, route-1 | met |
-| four-state reset simulation | no control output unknown after reset | passed, 400 cycles | c9607d5 | met |
-| regional utilization | every region's rows within 10 points of 53% | 50.0% to 60.8% | 8ed75e5, place-8 | met |
-| utilization of the core left free by macros and halos | 53% | 53.2% placed (the outline), 61.0% after routing | aece208, place-7; ee4e613, route-1 | met at placement |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.442 and 0.552 ns after the tree; 3.424 and 0.791 ns extracted after routing | 7c20e34, cts-9; ee4e613, route-1 | open, listed |
-| global routing | no overflow | none after 15 rounds | c702777, global-route-2 | met |
-| detailed routing | no violation | none | ee4e613, route-1 | met |
-| antennas | no violation | 36 nets | ee4e613, signoff-1 | open, listed |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the bond pads' TopMetal2 pins | ee4e613, signoff-1 | open, tool |
-| static IR drop, acquisition workload | 1.6% at the workload's power | 0.491% (5.89 mV) at 66.5 mW | ee4e613, signoff-1 | met |
-| static IR drop, shift workload | 1.6% at the workload's power | 0.205% VDD, 0.208% VSS at 55.4 mW | ee4e613, `make ir-shift` | met |
-| DRC, density | no marker | none with the main rules and the density rules; the extra rules left out as at a release, and 844 Pad.fR markers where the bond pads meet their I/O cells noted and not counted by the sign-off | ee4e613, signoff-1 | met |
-| LVS | clean | 24 of 24 items | ee4e613, signoff-1 | met |
+| macro area | at least 1,200,819 um2 | 1,200,819 um2, eight banks | 7ce674a, signoff-2 goals | met |
+| scan chain balance | within 5% | 615 to 631 flops, 2.6% | 7ce674a, route-2 | met |
+| shift simulation through every chain | every chain | 8 chains, 1,326 to 1,342 bits each, on the final netlist | 7ce674a, route-2 | met |
+| four-state reset simulation | no control output unknown after reset | passed, 400 cycles | 7ce674a | met |
+| regional utilization | every region's rows within 10 points of 53% | 50.0% to 60.8% | 8ed75e5, place-8 (place-9 has the same placement inputs) | met |
+| utilization of the core left free by macros and halos | 53% | 53.2% placed (the outline), 61.6% after routing with repair and diodes | aece208, place-7; 7ce674a, route-2 | met at placement |
+| clock insertion and skew, slow corner, extracted | at most 3.5 ns and 0.7 ns | 3.248 ns and 0.457 ns (3.066 and 0.394 ns after the tree) | 7ce674a, route-2; cts-11 | met |
+| shift-mode port register skew | 1.2 ns (sign-off clocks check) | 1.922 ns slow, 1.219 ns typical | 7ce674a, signoff-2 | open, conflicts with the staggered shift clocks |
+| global routing | no overflow | none | 7ce674a, gr-3 | met |
+| detailed routing | no violation | none | 7ce674a, route-2 | met |
+| antennas | no violation | none (36, 1, 0 over the router's diode rounds) | 7ce674a, signoff-2 | met |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the ports' own pins on the bond pads | 7ce674a, signoff-2 | open, tool |
+| static IR drop, acquisition workload | 1.6% at the workload's power | 0.41% VDD, 0.45% VSS (4.96 and 5.45 mV) at 67.3 mW | 7ce674a, signoff-2 | met |
+| static IR drop, shift workload | 1.6% at the workload's power | 0.200% VDD, 0.201% VSS at 55.8 mW | 7ce674a, `make ir-shift` on route-2 | met |
+| DRC, density | no marker | none with the main rules and the density rules; the extra rules left out as at a release, and 844 Pad.fR markers where the bond pads meet their I/O cells noted and not counted by the sign-off | 7ce674a, signoff-2 | met |
+| LVS | clean | 24 of 24 items | 7ce674a, signoff-2 | met |
 
 Figures from runs under build/ were read from the reports named in `runs/`, and each run record
-gives the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean clone of
-commit c5d02cb with an empty HOME, which passed in 15 minutes.
+gives the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean clone with an
+empty HOME (see the last line of this section). Route-2 and signoff-2 come from the flow of commit
+7ce674a with the final stage reading the routed chip, as commit 53c1aef has it. The current commit
+also extends the readout port registers' hold step to their scan inputs, once at each corner; that
+step was tried on route-2's databases (36 delay cells, hold +0.210 ns at the slow corner with 6.07 ns
+of setup left on those pins) and has not yet been routed.
+
+A clean clone of commit c233886 failed `.ci/run` in the floorplan check, whose chain trace stopped
+chain 4 after 34 registers at one whose output also feeds a functional multiplexer on its A1 input.
+The trace now follows the scan input first; on the placed design of this pass it gives 615 to 631
+registers per chain, as the final netlist's chain description does.
 
 ## Verification
 
@@ -100,7 +118,8 @@ changes.
 |---|---|
 | `make ci` | the landing checks, run by `.ci/run`: model and unit tests, the sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, the placed-design checks and the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each stage with its own database under `build/prairie_tbc/` |
-| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | clock tree with timing repair, global routing with antenna repair, detailed routing (eight threads), extraction and the final reports in both modes, and the sealed, filled GDS with `runs/layout.png` |
+| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | clock tree with timing repair; global routing with design-rule, setup and hold repair on the routed wires, the readout port registers' hold in sessions of one corner, shift-mode hold and antenna repair; detailed routing (eight threads) with diode rounds and fill; extraction as the sign-off does it and the final reports in both modes; the sealed, filled GDS with `runs/layout.png` |
+| `make eco` | repair on the extracted wires of the routed chip with an incremental route; kept out of the final path, since its first run made the core clock 1.5 ns worse (record eco-1) |
 | `make checks` | the project's own checks: chain description and pin list, shift simulation through every chain, four-state reset simulation, utilization and chain balance, clock insertion and skew |
 | `make clock-check`, `make floorplan-check` | insertion and skew over every clk_core sink after the tree, and the floorplan and scan targets of the placed design |
 | `make signoff` | everything from a clean build folder: the flow to the GDS, the whole sign-off run, the shift workload's power and IR drop, and the project's own checks on the final database, each run whatever the others gave, with one line for each in `build/signoff_summary.txt` |
@@ -111,29 +130,25 @@ The test command is `make ci`.
 ## Open items
 
 The pending list in `signoff/pending` gives each failing check of the whole sign-off run
-(signoff-1) and each failing own check with its figure and cause. In short:
+(signoff-2) with its figure and cause. In short:
 
-- Timing after routing. Setup is 3.65 ns short on the read-record paths from the capture registers
-  through the pair multiplexer, recovery 0.80 ns on the core reset's long wires, and a few hold paths
-  up to 0.10 ns. Cells placed in the fenced channels drive the store's datapath over wires that
-  routing made far longer than placement estimated, and the flow has no repair after global
-  routing. The same wires break slew and capacitance limits. The next step is repair after routing
-  (design rules, setup and hold with extracted parasitics, then an incremental route) as a scripted
-  stage on the routed database.
-- 36 nets break antenna rules after routing. Diodes after routing need the fillers out and another
-  routing pass, which is to be a stage of its own.
-- Clock skew after extraction is 0.791 ns against 0.7 ns, and the bank clock pins lead the registers
-  by 0.07 ns rather than the planned 0.4 ns. Before routing the tree met both limits.
-- 51 crossings need entries: synthesis merged the top bit of each Gray pointer with its binary
-  count, and the soft reset and the SPI frame enable have none. The frame enable's structure must be
-  checked against the reset scheme first.
-- In shift mode the scan port registers' clocks spread by 1.9 ns against the sign-off's 1.2 ns. The
+- Setup after routing misses by 0.601 ns on 62 endpoints: 43 on the store's read record (bank
+  capture register, pair multiplexer in the channel, the spine, `rec_data` beside the readout), 11 in
+  the moments unit and 4 on the register read word. Design-rule repair at global route could not buffer two of
+  the store's write-data nets (`bank_din[13]`, `bank_din[15]`, 0.61 and 0.53 pF against 0.3 pF), which
+  with their repair buffers make most of the 77 slew and 28 capacitance misses. Repair on the
+  extracted wires (`make eco`) made things worse, because the resizer sized its new nets without
+  parasitics (record eco-1); it needs those nets estimated before it can serve.
+- Hold misses on 9 endpoints, up to 0.875 ns at the slow corner: the readout port registers' scan
+  inputs, which the hold step for the divided clock did not cover. The current commit covers them at
+  both corners; the fix is tried on route-2 and not yet routed.
+- In shift mode the scan port registers' clocks spread by 1.92 ns against the sign-off's 1.2 ns. The
   eight chains end in four groups whose shift clocks are staggered by design, one step (about
   1.55 ns at the slow corner) apart, so the check and the specification's staggered shift cannot
   both hold as they stand.
-- The sign-off counts the bond pads' TopMetal2 pins as signal routing above Metal5 (a `tool:` row).
-  No signal wire lies above Metal5 in the routed database, which the route record and the floorplan
-  check's layer line show.
+- The sign-off counts the ports' own pins on the bond pads, on TopMetal2, as signal routing above
+  Metal5 (a `tool:` row, still reported by signoff 1.6d). No signal wire lies above Metal5 in the
+  routed database, which the route record and the floorplan check's layer line show.
 - Count saturation of a bin (2^24 hits) is tested by the store's unit testbench only.
-- `make signoff` was written and its steps were run one by one in this pass, not end to end from a
-  clean checkout, which takes about three hours.
+- `make signoff` has not been run end to end from a clean checkout (about three hours); its steps
+  were run one by one.
