@@ -85,8 +85,8 @@ of setup left on those pins) and has not yet been routed.
 A clean clone of commit c233886 failed `.ci/run` in the floorplan check, whose chain trace stopped
 chain 4 after 34 registers at one whose output also feeds a functional multiplexer on its A1 input.
 The trace now follows the scan input first; on the placed design of this pass it gives 615 to 631
-registers per chain, as the final netlist's chain description does. A clean clone of the commit with
-that fix passed `.ci/run` with an empty HOME in 22.5 minutes, with detailed routing running beside
+registers per chain, as the final netlist's chain description does. A clean clone of commit 1f630d0, which
+has that fix, passed `.ci/run` with an empty HOME in 22.5 minutes, with detailed routing running beside
 it on the same machine.
 
 ## Verification
