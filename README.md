@@ -47,7 +47,7 @@ report, a review or a failing test.
 | setup after routing, every mode and corner | slack not negative | -0.601 ns, 62 of 11,233 endpoints, TNS -21.4 ns (func, slow); shift met | 7ce674a, signoff-2 | open, listed |
 | hold after routing | slack not negative | -0.875 ns slow, -0.549 ns typical, -0.387 ns fast, 9 endpoints, all at the readout port registers' scan inputs | 7ce674a, signoff-2 | open, listed |
 | recovery and removal | slack not negative | met | 7ce674a, signoff-2 | met |
-| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | met (sign-off slack check) | 7ce674a, signoff-2 | met |
+| readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | met: no readout port among the 62 setup misses (slow corner, one corner loaded) | 7ce674a, signoff-2 | met |
 | slew, capacitance, fanout | Liberty and SDC limits | slow corner: 77 slew and 28 capacitance pins over, fanout met | 7ce674a, signoff-2 | open, listed |
 | throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | 7ce674a, signoff-2 goals | met |
 | bench on RTL | every run passes | 12 of 12 runs | 7ce674a, signoff-2 and CI | met |
