@@ -39,6 +39,7 @@ gr-3       global route     -4.837    -61.36     -2.987    0         -      2,01
 route-2    routed, GDS      -4.776    -62.67     -2.902    0         0      2,014,231     7ce674a
 eco-1      eco, not used    -4.783    -233.84    -2.923    -         0      2,014,837     7ce674a
 signoff-2  whole sign-off   -0.601    -21.4      -0.875    0         0      2,014,231     7ce674a + 53c1aef
+route-3    slack, design    -0.860    -13.93     -0.025    0         -      2,014,498     c233886
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -76,4 +77,7 @@ readout port registers' removal. The core clock's own worst setup was -0.700 ns 
 The signoff-2 row gives the sign-off's own figures, one corner at a time: the worst setup at the
 slow corner with the TNS of its 62 failing endpoints, and the worst hold of every corner (the slow
 one, on the readout port registers' scan inputs).
+The route-3 row (stage reached: the sign-off's slack and design-rule checks alone, ``--only
+slack,electrical``) gives the sign-off's figures: the worst
+functional hold is met at every corner and the -0.025 ns is shift-mode hold at the fast corner.
 

@@ -25,7 +25,13 @@ listed, and that row is now removed. Against signoff-1, setup after routing went
 -0.601 ns (62 endpoints), recovery, antennas and crossings now pass, the own clock check passes
 after extraction, and the design-rule misses fell from 437 slew and 128 capacitance pins to 77 and
 28. Hold got worse, from -0.10 to -0.875 ns, on the readout port registers' scan inputs, which the
-new one-corner hold step for the divided clock did not cover. What remains open is listed in
+new one-corner hold step for the divided clock did not cover.
+
+Route-3 is the flow of commit c233886, whose hold step also covers those scan inputs at both corners.
+Only the sign-off's slack and design-rule checks were run on it (record route-3): functional hold is
+met at every corner, shift hold misses by 0.025 ns on 2 endpoints at the fast corner, setup misses by
+0.860 ns on 54 endpoints (TNS -13.93 ns), and 58 slew and 23 capacitance pins are over at the slow
+corner. DRC, LVS and the other checks were not run on route-3. What remains open is listed in
 `signoff/pending` and under Open items.
 
 The gain came from three changes to the flow: wire parasitics fitted to the sign-off's own
@@ -45,10 +51,10 @@ report, a review or a failing test.
 |---|---|---|---|---|
 | core clock setup, slow corner, placed | 8.696 ns, WNS no worse than -0.43 ns at placement | clk_core WNS -0.383 ns | 7ce674a, place-9 | met at placement |
 | setup after routing, every mode and corner | slack not negative | -0.601 ns, 62 of 11,233 endpoints, TNS -21.4 ns (func, slow); shift met | 7ce674a, signoff-2 | open, listed |
-| hold after routing | slack not negative | -0.875 ns slow, -0.549 ns typical, -0.387 ns fast, 9 endpoints, all at the readout port registers' scan inputs | 7ce674a, signoff-2 | open, listed |
+| hold after routing | slack not negative | -0.875 ns slow, -0.549 ns typical, -0.387 ns fast, 9 endpoints, all at the readout port registers' scan inputs; on route-3 functional hold met, shift hold -0.025 ns on 2 endpoints (fast) | 7ce674a, signoff-2; c233886, route-3 (slack check only) | open, listed |
 | recovery and removal | slack not negative | met | 7ce674a, signoff-2 | met |
 | readout port, 6.7 ns into 10 pF against clk_rd | slack not negative | met: no readout port among the 62 setup misses (slow corner, one corner loaded) | 7ce674a, signoff-2 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | slow corner: 77 slew and 28 capacitance pins over, fanout met | 7ce674a, signoff-2 | open, listed |
+| slew, capacitance, fanout | Liberty and SDC limits | slow corner: 77 slew and 28 capacitance pins over, fanout met; 58 and 23 on route-3 | 7ce674a, signoff-2; c233886, route-3 | open, listed |
 | throughput | at most 2.0 core cycles per strobe | 2.000 (`FIGURE cycles_per_strobe`, bench run saturate) | 7ce674a, signoff-2 goals | met |
 | bench on RTL | every run passes | 12 of 12 runs | 7ce674a, signoff-2 and CI | met |
 | bench on the synthesized and final netlists | every run from random starts and all ones | every run passes (gatesim, 24 items) | 7ce674a, signoff-2 | met |
@@ -78,9 +84,9 @@ Figures from runs under build/ were read from the reports named in `runs/`, and 
 gives the tool's own lines. The rows marked CI come from a run of `.ci/run` in a clean clone with an
 empty HOME (see the last line of this section). Route-2 and signoff-2 come from the flow of commit
 7ce674a with the final stage reading the routed chip, as commit 53c1aef has it. The current commit
-also extends the readout port registers' hold step to their scan inputs, once at each corner; that
-step was tried on route-2's databases (36 delay cells, hold +0.210 ns at the slow corner with 6.07 ns
-of setup left on those pins) and has not yet been routed.
+also extends the readout port registers' hold step to their scan inputs, once at each corner (36
+delay cells, hold +0.210 ns at the slow corner with 6.07 ns of setup left on those pins). That flow
+made route-3, on which only the slack and design-rule checks were run.
 
 A clean clone of commit c233886 failed `.ci/run` in the floorplan check, whose chain trace stopped
 chain 4 after 34 registers at one whose output also feeds a functional multiplexer on its A1 input.
@@ -141,9 +147,10 @@ The pending list in `signoff/pending` gives each failing check of the whole sign
   with their repair buffers make most of the 77 slew and 28 capacitance misses. Repair on the
   extracted wires (`make eco`) made things worse, because the resizer sized its new nets without
   parasitics (record eco-1); it needs those nets estimated before it can serve.
-- Hold misses on 9 endpoints, up to 0.875 ns at the slow corner: the readout port registers' scan
-  inputs, which the hold step for the divided clock did not cover. The current commit covers them at
-  both corners; the fix is tried on route-2 and not yet routed.
+- Hold misses on 9 endpoints in signoff-2, up to 0.875 ns at the slow corner: the readout port
+  registers' scan inputs, which the hold step for the divided clock did not cover. The flow of commit
+  c233886 covers them at both corners, and on route-3 functional hold is met; shift-mode hold there
+  misses by 0.025 ns on 2 endpoints (the SPI frame enable into the SPI frame logic's scan inputs).
 - In shift mode the scan port registers' clocks spread by 1.92 ns against the sign-off's 1.2 ns. The
   eight chains end in four groups whose shift clocks are staggered by design, one step (about
   1.55 ns at the slow corner) apart, so the check and the specification's staggered shift cannot
