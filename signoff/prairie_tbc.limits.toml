@@ -127,3 +127,9 @@ max = 2.0
 [[goal]]
 figure = "macro_area_um2"
 min = 1200819
+
+# outline fixed at RTL freeze: a 2,080 x 1,370 um core for 53% of the area left free by the banks
+# and their halos, and 400 um on each side for the core ring and the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 6249600
