@@ -24,15 +24,27 @@ module tbc_moments (
   logic signed [11:0] i_operand;
   logic signed [11:0] q_operand;
 
+  logic signed [5:0]  i_upper;
+  logic signed [6:0]  i_lower;
+  logic signed [5:0]  q_upper;
+  logic signed [6:0]  q_lower;
+
   logic               snapshot_product;
   logic signed [11:0] i_product;
   logic signed [11:0] q_product;
-  logic signed [17:0] product_ii_high;
-  logic signed [17:0] product_ii_low;
-  logic signed [17:0] product_qq_high;
-  logic signed [17:0] product_qq_low;
-  logic signed [17:0] product_iq_high;
-  logic signed [17:0] product_iq_low;
+  logic [10:0]        product_ii_upper;
+  logic signed [11:0] product_ii_cross;
+  logic [11:0]        product_ii_lower;
+  logic [10:0]        product_qq_upper;
+  logic signed [11:0] product_qq_cross;
+  logic [11:0]        product_qq_lower;
+  logic signed [11:0] product_iq_upper;
+  logic signed [11:0] product_iq_upper_lower;
+  logic signed [11:0] product_iq_lower_upper;
+  logic [11:0]        product_iq_lower;
+  logic signed [23:0] product_ii_joined;
+  logic signed [23:0] product_qq_joined;
+  logic signed [23:0] product_iq_joined;
   logic signed [23:0] product_ii;
   logic signed [23:0] product_qq;
   logic signed [23:0] product_iq;
@@ -82,38 +94,57 @@ module tbc_moments (
     end
   end
 
-  // squares and cross product, each by the signed upper and the unsigned lower six bits
-  // of its second factor
-  // The two halves are added only in the accumulators, as a third operand of
-  // their add, which leaves each multiplier a six-bit factor and a short
-  // final add.
+  // six-bit digits, the upper signed and the lower unsigned
+  assign i_upper = i_operand[11:6];
+  assign i_lower = {1'b0, i_operand[5:0]};
+  assign q_upper = q_operand[11:6];
+  assign q_lower = {1'b0, q_operand[5:0]};
+
+  // digit products
+  // Each product is registered as its 6 x 6 digit products, which the
+  // accumulators add as further operands, so that no stage holds a whole
+  // multiplier. A square needs one cross product, doubled by the shift.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_product <= 1'b0;
       i_product <= '0;
       q_product <= '0;
-      product_ii_high <= '0;
-      product_ii_low <= '0;
-      product_qq_high <= '0;
-      product_qq_low <= '0;
-      product_iq_high <= '0;
-      product_iq_low <= '0;
+      product_ii_upper <= '0;
+      product_ii_cross <= '0;
+      product_ii_lower <= '0;
+      product_qq_upper <= '0;
+      product_qq_cross <= '0;
+      product_qq_lower <= '0;
+      product_iq_upper <= '0;
+      product_iq_upper_lower <= '0;
+      product_iq_lower_upper <= '0;
+      product_iq_lower <= '0;
     end else begin
       snapshot_product <= snapshot_operand;
       i_product <= i_operand;
       q_product <= q_operand;
-      product_ii_high <= i_operand * signed'(i_operand[11:6]);
-      product_ii_low <= i_operand * signed'({1'b0, i_operand[5:0]});
-      product_qq_high <= q_operand * signed'(q_operand[11:6]);
-      product_qq_low <= q_operand * signed'({1'b0, q_operand[5:0]});
-      product_iq_high <= i_operand * signed'(q_operand[11:6]);
-      product_iq_low <= i_operand * signed'({1'b0, q_operand[5:0]});
+      product_ii_upper <= 11'(i_upper * i_upper);
+      product_ii_cross <= i_upper * i_lower;
+      product_ii_lower <= i_operand[5:0] * i_operand[5:0];
+      product_qq_upper <= 11'(q_upper * q_upper);
+      product_qq_cross <= q_upper * q_lower;
+      product_qq_lower <= q_operand[5:0] * q_operand[5:0];
+      product_iq_upper <= i_upper * q_upper;
+      product_iq_upper_lower <= i_upper * q_lower;
+      product_iq_lower_upper <= i_lower * q_upper;
+      product_iq_lower <= i_operand[5:0] * q_operand[5:0];
     end
   end
 
-  assign product_ii = (24'(product_ii_high) <<< 6) + 24'(product_ii_low);
-  assign product_qq = (24'(product_qq_high) <<< 6) + 24'(product_qq_low);
-  assign product_iq = (24'(product_iq_high) <<< 6) + 24'(product_iq_low);
+  // the upper and lower digit products do not overlap and are joined, not added
+  assign product_ii_joined = {1'b0, product_ii_upper, product_ii_lower};
+  assign product_qq_joined = {1'b0, product_qq_upper, product_qq_lower};
+  assign product_iq_joined = {product_iq_upper, product_iq_lower};
+
+  assign product_ii = product_ii_joined + (24'(product_ii_cross) <<< 7);
+  assign product_qq = product_qq_joined + (24'(product_qq_cross) <<< 7);
+  assign product_iq = product_iq_joined + (24'(product_iq_upper_lower) <<< 6)
+                      + (24'(product_iq_lower_upper) <<< 6);
 
   // window check, one cycle ahead of the accumulators
   // Strobes come at most every other cycle, so the count seen here is final
@@ -135,11 +166,12 @@ module tbc_moments (
   assign sum_i_next = snapshot_product ? 48'(i_product) : sum_i_accumulator + 48'(i_product);
   assign sum_q_next = snapshot_product ? 48'(q_product) : sum_q_accumulator + 48'(q_product);
   assign sum_ii_next = snapshot_product ? 48'(product_ii)
-                       : sum_ii_accumulator + (48'(product_ii_high) <<< 6) + 48'(product_ii_low);
+                       : sum_ii_accumulator + 48'(product_ii_joined) + (48'(product_ii_cross) <<< 7);
   assign sum_qq_next = snapshot_product ? 48'(product_qq)
-                       : sum_qq_accumulator + (48'(product_qq_high) <<< 6) + 48'(product_qq_low);
+                       : sum_qq_accumulator + 48'(product_qq_joined) + (48'(product_qq_cross) <<< 7);
   assign sum_iq_next = snapshot_product ? 48'(product_iq)
-                       : sum_iq_accumulator + (48'(product_iq_high) <<< 6) + 48'(product_iq_low);
+                       : sum_iq_accumulator + 48'(product_iq_joined) + (48'(product_iq_upper_lower) <<< 6)
+                         + (48'(product_iq_lower_upper) <<< 6);
 
   // accumulators
   always_ff @(posedge clk or negedge rst_n) begin

@@ -48,6 +48,7 @@ module tbc_moments_tb;
   int          errors;
   int          snapshots;
   int          window_limited;
+  int          boundary[] = '{-2048, -2047, -1985, -1984, -1983, -65, -64, -63, -1, 0, 1, 63, 64, 65, 1983, 1984, 2047};
 
   initial begin
     clk = 1'b0;
@@ -155,6 +156,16 @@ module tbc_moments_tb;
     step(1'b1, 1'b0, 2047, -2048);
     idle(2);
     step(1'b0, 1'b1, 0, 0);
+    idle(5);
+
+    // every pair of values at the six-bit digit boundaries
+    foreach (boundary[a]) begin
+      foreach (boundary[b]) begin
+        step(1'b1, 1'b0, boundary[a], boundary[b]);
+        idle(1);
+      end
+      step(1'b0, 1'b1, 0, 0);
+    end
     idle(5);
 
     // window of zero accumulates nothing
