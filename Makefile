@@ -11,8 +11,8 @@ ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# detailed routing takes most of the run, so it has eight threads of its own
-ROUTE_THREADS := 8
+# detailed routing takes most of the run, so it has twelve threads of its own
+ROUTE_THREADS := 12
 ROUTE_OPENROAD ?= openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 export DESIGN_TOP FLOW_HOME PLATFORM_DIR RTL_FILES THREADS FUNC_SDC SHIFT_SDC ABC_SCRIPT
@@ -59,8 +59,8 @@ STAGE_INPUTS_floorplan := $(SYNTH) flow/floorplan.tcl flow/common.tcl flow/rc.tc
 STAGE_INPUTS_pdn := $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl
 STAGE_INPUTS_global := $(PDN) flow/global_place.tcl flow/regions.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_place := $(GLOBAL) flow/place.tcl flow/scan.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_global_route_func := $(CTS) flow/global_route.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
+STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/clock_lead.tcl flow/shift_hold.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_global_route_func := $(CTS) flow/global_route.tcl flow/clock_lead.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
   $(FUNC_SDC)
 STAGE_INPUTS_global_route := $(GLOBAL_ROUTE_FUNC) flow/readout_hold.tcl flow/global_route_shift.tcl flow/hold.tcl \
   flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -237,11 +237,44 @@ signoff:
 	tests/signoff_summary.sh run measure $(MAKE) -k measure measure-clock CHECK_DATABASE=$(FINAL)
 	tests/signoff_summary.sh run floorplan_check $(MAKE) floorplan-check
 	tests/signoff_summary.sh run clock_check $(MAKE) clock-check
+	tests/signoff_summary.sh run handoff $(MAKE) handoff
 	tests/signoff_summary.sh write
 
 # power and IR drop of the scan shift workload, on the final database of the whole sign-off run
 ir-shift:
 	signoff run signoff/$(DESIGN_TOP).toml -D variant=shift --only power,ir -v -j $(THREADS) --out build/signoff/$(DESIGN_TOP)-shift
+
+# Views for chip integration and test, from the final database and GDS of BUILD and the sign-off's IR
+# reports in SIGNOFF_OUT, each read back by a tool. The stages are no prerequisites, so that a flow
+# script edited since the build never starts a rebuild. A failed simulation does not stop the target,
+# since the checks at its end report it. The shift simulation's run.sh writes under build/checks of the
+# tree that holds it, so it runs from a link in the work folder.
+HANDOFF ?= build/handoff
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_WORK := $(HANDOFF)/work
+
+.PHONY: handoff
+handoff: $(BANK_LIBS)
+	@for file in $(FINAL) $(GDS); do test -f $$file || { echo "FAIL handoff needs $$file, which make gds builds"; exit 1; }; done
+	@test $(GDS) -nt $(FINAL) || { echo "FAIL handoff: $(GDS) is older than $(FINAL)"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)/shift_sim/tests
+	ln -s $(abspath $(FINAL)) $(HANDOFF_WORK)/final.odb
+	cp $(GDS) $(HANDOFF)/$(DESIGN_TOP).gds
+	STAGE_DIR=$(HANDOFF_WORK)/ INPUT=$(FINAL) OUT_DIR=$(HANDOFF) MODE=func SDC=$(FUNC_SDC) CORNER=typical $(OPENROAD) \
+	  -log $(HANDOFF_WORK)/func_typical.log flow/handoff.tcl
+	STAGE_DIR=$(HANDOFF_WORK)/ INPUT=$(FINAL) OUT_DIR=$(HANDOFF) MODE=func SDC=$(FUNC_SDC) CORNER=slow $(OPENROAD) \
+	  -log $(HANDOFF_WORK)/func_slow.log flow/handoff.tcl
+	STAGE_DIR=$(HANDOFF_WORK)/ INPUT=$(FINAL) OUT_DIR=$(HANDOFF) MODE=func SDC=$(FUNC_SDC) CORNER=fast $(OPENROAD) \
+	  -log $(HANDOFF_WORK)/func_fast.log flow/handoff.tcl
+	STAGE_DIR=$(HANDOFF_WORK)/ INPUT=$(FINAL) OUT_DIR=$(HANDOFF) MODE=shift SDC=$(SHIFT_SDC) CORNER=slow $(OPENROAD) \
+	  -log $(HANDOFF_WORK)/shift_slow.log flow/handoff.tcl
+	DATABASE=$(HANDOFF_WORK)/final.odb $(OPENROAD) -log $(HANDOFF_WORK)/chains.log tests/handoff_chains.tcl
+	ln -s $(CURDIR)/tests/shift_sim $(HANDOFF_WORK)/shift_sim/tests/shift_sim
+	-$(HANDOFF_WORK)/shift_sim/tests/shift_sim/run.sh $(abspath $(HANDOFF_WORK))/final.odb
+	-tests/bist_sim/run.sh $(HANDOFF_WORK)/final.odb $(HANDOFF_WORK)/bist_sim
+	python3 tests/handoff_views.py $(HANDOFF) $(FINAL) $(GDS) $(SIGNOFF_OUT)
+	DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) tests/handoff_check.sh $(HANDOFF)
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED)

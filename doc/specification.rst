@@ -176,13 +176,18 @@ they are a = 1, b = −tan ψ and c = gI / (gQ·cos ψ).
 
 The moments accumulate the raw I and Q from the FIFO, before correction, in
 48-bit sums of I, Q, I², Q² and IQ with a 24-bit count. A strobe is
-accumulated while the count is below the host-set window. Each product is
-formed in two halves, by the signed upper and the unsigned lower six bits of
-its second factor, and the accumulator takes both halves as operands of one
-add. The window check is made a cycle ahead, so the accumulators' enable
-starts from a register. I² is at most 2^22, so 2^24 − 1 strobes stay below
-2^46 and no sum can overflow. A snapshot copies the six values to the read
-registers and clears the accumulators in the same cycle.
+accumulated while the count is below the host-set window. Each factor is
+split into a signed upper and an unsigned lower six-bit digit, and the
+product register holds the 6 x 6 digit products, four for IQ and three for
+each square, whose equal cross products are taken once at double weight. The
+upper and lower digit products do not overlap and are joined into one
+operand, so the accumulator adds three operands to the IQ sum and two to each
+square in one add. The multiply is thus divided between the product and
+accumulator stages, and neither holds a whole multiplier. The window check is
+made a cycle ahead, so the accumulators' enable starts from a register. I² is
+at most 2^22, so 2^24 − 1 strobes stay below 2^46 and no sum can overflow. A
+snapshot copies the six values to the read registers and clears the
+accumulators in the same cycle.
 
 CORDIC
 ======
@@ -641,7 +646,7 @@ read-modify-write loop and the unwrap loop stay inside one group.
      - 1,255
    * - g1
      - moments, unwrap from the step through the time loop to the partial products of the bin scaling
-     - 1,261
+     - 1,271
    * - g0
      - final adds and output of the bin scaling, store with its input stage, MBIST, readout, ``rd_clk`` divider
      - 1,230
@@ -821,10 +826,24 @@ the taps are balanced on the slowest by buffers ahead of them. Taps and hubs
 are inverters because the tree builder skips a net that a buffer drives.
 
 The SRAM clock pins (A_CLK and A_BIST_CLK) and the capture clock gates hang
-on two branches from the end of the trunk. The bank pins are clocked about
-0.4 ns ahead of the group 0 registers, within the skew limit, which widens
-the read-capture margin and eases the banks' input hold, and the capture
-registers come level with the group 0 registers.
+on two branches from the end of the trunk. The bank pins are clocked 0.4 ns
+ahead of the mean group 0 register, within the skew limit, which widens the
+read-capture margin and eases the banks' input hold, and the capture
+registers come level with the group 0 registers. Each branch root has a chain
+of ``sg13g2_buf_4`` delay buffers ahead of it, and the leads are set by
+adding buffers to the chain or taking them out. They are set when the
+branches are hung, again at the end of the tree stage, because legalization
+and repair move the branches' buffers, and last after global routing on the
+routed lengths. Routed lengths put the bank pins 0.13 ns later and the
+capture registers 0.09 ns later against the group 0 registers than the
+placement estimate does (run cts-11), and after global routing delay can only
+be added, because the resizer's buffer removal crashes the router on a routed
+clock net. The tree stage therefore sets leads of 0.6 ns (bank pins) and
+0.15 ns (capture registers) on the estimate, and the global-route stage adds
+delay to bring them to 0.4 ns and level. In run clean-3 the routed lengths
+put the bank pins at 3.202 ns and the store's result registers at 3.205 ns,
+and the extraction at 3.101 and 3.148 ns, so a lead set on routed lengths
+holds to within about 0.05 ns.
 
 .. list-table:: Insertion budget, slow corner, functional mode, from the ``clk`` bond pin
    :header-rows: 1
@@ -939,9 +958,22 @@ Capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one,
 as the sign-off does. Placement estimates use 0.20 fF/µm, a tenth above the
 layers' mean, because the shortest tree misses the detours around the banks.
 
+An input pad whose loads lie more than 300 µm away drives them through an
+``sg13g2_buf_8`` placed on the core edge beside it, so that the pad's own
+output, whose transition limit is 1.2 ns, sees a short wire only.
+
 Design rules, setup and hold are repaired after placement, after the clock
 tree and after global routing on the routed wires, where each repair is
-followed by an incremental route. Sessions that load both corners give the
+followed by an incremental route. Setup after the tree and after global
+routing is repaired to a margin of 0.3 ns, because extraction and the
+shift-mode hold sessions that follow global routing took up to 0.4 ns from
+the worst paths (run clean-3: −0.403 ns after the global-route repair,
+−0.794 ns on the extracted wires). The resizer's setup repair can string
+several ``sg13g2_buf_1`` in series into the very path that it works on (22
+of them on the moments product in run clean-3, 0.65 ns short after it), so
+after each setup repair every repair buffer of that size that drives or
+follows another one alone is removed and the repair is run again, up to
+three times. After global routing the strings stay, for the same crash. Sessions that load both corners give the
 divided readout clocks the wrong corner's latency up to the divider, so
 paths into ``clk_rd`` and ``clk_rd_port`` are left out of repair there. The
 hold of the port registers' data, scan and reset inputs is set instead in
@@ -957,7 +989,9 @@ with the fast corner alone, by a delay cell beside each pin short of 0.05 ns.
 Cells on failing paths are then sized up without new buffers. Last, each
 output whose edge exceeds 1.5 ns on a path within 0.3 ns of failing, or
 which drives a design-rule miss, is sized up about four times where the
-library has the size, or else gets an ``sg13g2_buf_8`` beside it. A driver is
+library has the size, or else gets an ``sg13g2_buf_8`` beside it. A register
+output that misses a design rule keeps its loads within 150 µm, whose hold is
+short, and drives the others through an ``sg13g2_buf_8`` beside it. A driver is
 left alone where its hold slack at either corner would not cover the stage
 delay that the change removes. The nets whose cells changed or moved are
 then routed again from an incremental global route.

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/regions.tcl
 source $::env(FLOW_DIR)/hold.tcl
+source $::env(FLOW_DIR)/clock_lead.tcl
 read_physical_views
 read_db $::env(INPUT)
 apply_constraints $::env(FUNC_SDC)
@@ -385,37 +386,6 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-proc arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [sta_get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc register_clock_pins {net} {
-  set pins {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* $master]} {
-        lappend pins "[$inst getName]/CLK"
-      }
-    }
-  }
-  return $pins
-}
-
 # Delay buffers ahead of a branch until its sinks reach the target. The first round inserts one
 # buffer to measure the step, and later rounds insert the nearest count at that step.
 proc delay_branch {driver_pin sink_pins target name} {
@@ -621,10 +591,20 @@ detailed_placement
 # margin. Each legalization in the full regions costs 4 to 5% of wire length and most of the repair
 # before it, so the repairs share one legalization at the end.
 estimate_parasitics -placement
-repair_setup -repair_tns 50 -max_passes 200
+repair_setup -setup_margin 0.3 -repair_tns 50 -max_passes 200
 repair_hold 0.08 40
 detailed_placement
 optimize_mirroring
+
+# Legalization and repair move the hung branches' buffers, so both branches are set again here. Routed
+# lengths put the bank pins 0.13 ns later against the group 0 registers and the capture registers
+# 0.09 ns later than this estimate does (run cts-11), and delay can only be added after global
+# routing, so the leads here are 0.6 and 0.15 ns, for 0.4 ns and level after the trim there.
+estimate_parasitics -placement
+trim_bank_clocks 0.6 0.15 {
+  detailed_placement
+  estimate_parasitics -placement
+} 1
 check_placement -verbose
 
 estimate_parasitics -placement

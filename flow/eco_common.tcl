@@ -113,17 +113,51 @@ proc hold_margin {pin {register_delay ""}} {
   return $margin
 }
 
+# loads more than 150 um from the driver move behind a sg13g2_buf_8 beside it
+proc split_far_loads {iterm name} {
+  set net [$iterm getNet]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set far {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    lassign [lrange [$load getAvgXY] 1 2] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > 150000} {
+      lappend far "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  if {[llength $far] == 0} {
+    return 0
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name $name -net_name $name
+  puts "buffer $name ahead of [llength $far] far loads of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return 1
+}
+
 # Outputs with an edge of at least min_edge on a path within window of failing, or on a design-rule
 # miss, are sized up or buffered where hold allows. register_share estimates a register's own stage
 # delay as that share of its edge, and 0 leaves registers alone.
 proc strengthen_drivers {report min_edge window register_share prefix} {
   set electrical [electrical_drivers $report]
+
+  # A register that misses its design rules keeps its near loads, whose hold is short, and drives
+  # the far ones through a buffer beside it, since a stronger register would speed those near paths.
+  set split_drivers {}
+  foreach name $electrical {
+    set iterm [pin_iterm [get_pins $name]]
+    if {![[[$iterm getInst] getMaster] isSequential]} continue
+    if {[split_far_loads $iterm ${prefix}_split[llength $split_drivers]]} {
+      lappend split_drivers $name
+    }
+  }
+  puts "register outputs with far loads split off: [llength $split_drivers]"
+
   set candidates {}
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew < $min_edge} continue
     set name [get_full_name $pin]
-    if {[get_property $pin slack_max] > $window && $name ni $electrical} continue
+    if {$name in $split_drivers || ([get_property $pin slack_max] > $window && $name ni $electrical)} continue
     set inst [lindex [get_cells -of_objects $pin] 0]
     set cell [get_name [get_property $inst liberty_cell]]
     if {[string match sg13g2_IOPad* $cell] || [regexp {^(clkbuf_|clock_|shift_clock|u_core\.u_clocking\.)} $name]} continue

@@ -43,12 +43,41 @@ proc divided_clocks {} {
   return [get_clocks -quiet {clk_rd clk_rd_port}]
 }
 
+# sg13g2_buf_1 repair buffers that drive or follow another one alone
+proc buffer_chains {} {
+  set chained [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set previous [$driver getInst]
+    if {![string match rebuffer* [$previous getName]] || [[$previous getMaster] getName] ne "sg13g2_buf_1"} continue
+    if {[llength [[[$previous findITerm X] getNet] getITerms]] != 2} continue
+    dict set chained [$inst getName] 1
+    dict set chained [$previous getName] 1
+  }
+  return [dict keys $chained]
+}
+
+set remove_buffer_strings 1
+
+# Setup repair after the tree strings up to 24 sg13g2_buf_1 in series into paths that it is meant to
+# speed up, which left the moments unit's product 0.65 ns short (run clean-3). Those strings are taken
+# out and the repair runs again, which on that database met the path with 8 new cells and no string.
 proc repair_setup {args} {
   set divided [divided_clocks]
   if {[llength $divided]} {
     set_false_path -setup -to $divided
   }
   repair_timing -setup {*}$args
+  for {set round 0} {$round < 3 && $::remove_buffer_strings && "-skip_buffering" ni $args} {incr round} {
+    set chained [buffer_chains]
+    puts "sg13g2_buf_1 repair buffers in strings: [llength $chained]"
+    if {[llength $chained] == 0} break
+    remove_buffers {*}$chained
+    repair_timing -setup {*}$args
+  }
+  puts "sg13g2_buf_1 repair buffers in strings after setup repair: [llength [buffer_chains]]"
   if {[llength $divided]} {
     unset_path_exceptions -setup -to $divided
   }

@@ -74,6 +74,36 @@ puts [format "free:        %.0f um2" [um2 $free_area]]
 puts [format "cells:       %d, %.0f um2 (fill and decap left out)" $cells [um2 $cell_area]]
 puts [format "utilization: %.1f%% of the free core, target 53%%" $utilization]
 
+# what each step of the flow added, by the names its cells take
+set kinds {
+  {clock tree} {^(clock_|clkbuf_|shift_clock|bank_clock|capture_clock)}
+  {hold padding} {^(hold|eco_shift_hold|eco2_shift_hold|readout_hold)}
+  {antenna diodes} {^ANTENNA_}
+  {repair buffers} {^(fanout|wire|load_slew|rebuffer|split|eco_drive|eco2_drive|pad_buffer|readout_reset)}
+}
+set kind_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set kind logic
+  foreach {name pattern} $kinds {
+    if {[regexp $pattern [$inst getName]]} {
+      set kind $name
+      break
+    }
+  }
+  dict incr kind_count $kind
+  if {![dict exists $kind_area $kind]} {
+    dict set kind_area $kind 0.0
+  }
+  dict set kind_area $kind [expr {[dict get $kind_area $kind] + double([$master getWidth]) * [$master getHeight]}]
+}
+foreach kind [concat logic [dict keys $kinds]] {
+  if {![dict exists $kind_area $kind]} continue
+  puts [format "  %-15s %6d cells, %7.0f um2, %4.1f%% of the free core" $kind [dict get $kind_count $kind] \
+    [um2 [dict get $kind_area $kind]] [expr {100.0 * [dict get $kind_area $kind] / $free_area}]]
+}
+
 # chain balance, from the chain description beside the database
 set lengths {}
 set chain_file [file join [file dirname $database] chains.txt]
