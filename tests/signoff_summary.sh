@@ -97,6 +97,7 @@ own_step reset_sim '^reset simulation:'
 own_step measure '^(utilization|chains):|^insertion '
 own_step floorplan_check '^chains:|^floorplan check'
 own_step clock_check '^insertion '
+own_step handoff '^handoff checks:'
 
 cat "$summary"
 exit $failed
