@@ -836,7 +836,7 @@ branches are hung, again at the end of the tree stage, because legalization
 and repair move the branches' buffers, and last after global routing on the
 routed lengths. Routed lengths put the bank pins 0.13 ns later and the
 capture registers 0.09 ns later against the group 0 registers than the
-placement estimate does (run cts-11), and after global routing delay can only
+placement estimate does (run cts-12), and after global routing delay can only
 be added, because the resizer's buffer removal crashes the router on a routed
 clock net. The tree stage therefore sets leads of 0.6 ns (bank pins) and
 0.15 ns (capture registers) on the estimate, and the global-route stage adds

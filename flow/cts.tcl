@@ -598,7 +598,7 @@ optimize_mirroring
 
 # Legalization and repair move the hung branches' buffers, so both branches are set again here. Routed
 # lengths put the bank pins 0.13 ns later against the group 0 registers and the capture registers
-# 0.09 ns later than this estimate does (run cts-11), and delay can only be added after global
+# 0.09 ns later than this estimate does (run cts-12), and delay can only be added after global
 # routing, so the leads here are 0.6 and 0.15 ns, for 0.4 ns and level after the trim there.
 estimate_parasitics -placement
 trim_bank_clocks 0.6 0.15 {

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/hold.tcl
 source $::env(FLOW_DIR)/clock_lead.tcl
 
-# The resizer's buffer removal crashed the router on a routed clock net (run cts-11), so after global
+# The resizer's buffer removal crashed the router on a routed clock net (run cts-12), so after global
 # routing strings of repair buffers stay in place and clock delay is only added.
 set remove_buffer_strings 0
 read_physical_views

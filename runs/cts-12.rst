@@ -1,4 +1,4 @@
-CTS 11: where clean-3 lost setup, and the bank clock lead
+CTS 12: where clean-3 lost setup, and the bank clock lead
 ========================================================
 
 Clean-3 (the flow of commit ad57a65, group clocks) had +0.18 ns of clk_core slack on some paths at
@@ -86,7 +86,7 @@ untouched, and the shift-mode hold repair then stopped with RSZ-3009 on ``strobe
 scan-in needs hold delay there, so neither is held now.
 
 =========================================  ================  ================
-figure                                     clean-3           cts-11
+figure                                     clean-3           cts-12
 =========================================  ================  ================
 clk_core setup at placement                -0.226 ns         -0.226 ns
 clk_core setup after the tree stage        -0.650 ns         -0.131 ns
@@ -94,5 +94,5 @@ sg13g2_buf_1 repair buffers in strings     85 (tree stage)   0
 bank lead, end of the tree stage           0.145 ns          0.589 ns (set)
 =========================================  ================  ================
 
-The leads are taken against the mean group 0 register in cts-11 and against the store's result
+The leads are taken against the mean group 0 register in cts-12 and against the store's result
 registers in clean-3's column.
