@@ -91,7 +91,9 @@ every other cycle.
      - 3,800
      - 22,200
 
-Buffering and scan bring the total to about 30,000 cells. Clock gates,
+The plan put the total after buffering and scan at about 30,000 cells. The
+synthesized design has 38,785 logic cells and 5,017 flops at 12 CORDIC
+iterations (run clean-4), and the CORDIC section gives the reason. Clock gates,
 synchronizers, clock muxes and SRAMs sit behind the wrappers
 ``tbc_clock_gate``, ``tbc_synchronizer``, ``tbc_clock_mux`` and
 ``tbc_sram_bank``. The pad ring is instantiated in ``prairie_tbc`` around
@@ -197,8 +199,9 @@ one per pipeline stage, so that each stage holds a single add. The range
 allowed for ``ITERATIONS`` is 12 to 18, and the count is the one that brings
 the synthesized design nearest 30,000 cells. Trial synthesis gave about
 38,800 logic cells at 16 iterations, so ``tbc_core`` uses 12. With the
-pipelining that closing timing took, synthesis at 12 gives about 39,600
-logic cells, buffers and ties aside. x and y are sign-extended to 20 bits. A
+pipelining that closing timing took, and the moments' digit products,
+synthesis at 12 gives 38,785 logic cells and 5,017 flops, buffers and ties
+aside (run clean-4), against the 30,000 cells planned. x and y are sign-extended to 20 bits. A
 vector in the left half plane is first turned by half a turn::
 
     if x < 0:  x = -x, y = -y, z = 2^19      else z = 0
@@ -660,10 +663,10 @@ each unwrap shadow runs on the clock of the stage that uses it. ``tbc_core``
 sets the cut in ``CORDIC_HEAD_STAGES`` (4), ``CORDIC_SAMPLE_HEAD_STAGES``
 (5), ``UNWRAP_HEAD_STAGES`` (3) and ``UNWRAP_TAIL_STAGES`` (3). A CORDIC
 level is 57 to 76 flops, its sample and flags 16, and an unwrap stage 34 to
-204, so the cut is redone whenever the design changes. Chains are 615 to 631
-flops, so a load at 25 MHz takes 25.2 µs, and the longest is 2.5% longer
-than the shortest against the 5% limit, which the floorplan and scan check
-holds.
+204, so the cut is redone whenever the design changes. Chains are 615 to 636
+flops (run clean-4), so a load at 25 MHz takes 25.4 µs, and the longest is
+3.4% longer than the shortest against the 5% limit, which the floorplan and
+scan check holds.
 
 The MBIST runs March C- (ten operations per word) with a solid and a
 checkerboard background on all eight banks in parallel, which takes
@@ -717,7 +720,9 @@ The core is set by utilization, 53% of the core area left free by macros
 and halos, and was fixed at RTL freeze from the placed netlist. After scan
 insertion and design-rule repair the logic holds 46,557 cells with
 0.702 mm² of area, of which 5,007 are scan flops. At 53% the cells need
-1.325 mm² of free area. Each bank is 784.48 x 191.34 µm, and with a 20 µm
+1.325 mm² of free area. The moments' digit products, the one RTL change
+after freeze, left the placed design at 45,840 cells, 0.700 mm² and 53.0% of
+the free area (run clean-4). Each bank is 784.48 x 191.34 µm, and with a 20 µm
 halo it blocks 824.48 x 231.34 µm, so the eight banks take 1.525 mm². The
 core is therefore 2.85 mm².
 
