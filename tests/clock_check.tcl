@@ -87,6 +87,21 @@ foreach pin $sinks {
 
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+# bank clock lead over the group 0 registers, and the read capture that it widens
+if {[info commands sta_get_pins] eq ""} {
+  interp alias {} sta_get_pins {} get_pins
+}
+source $::env(FLOW_DIR)/clock_lead.tcl
+set group0_pins [group0_clock_pins]
+set group0_mean [expr {[arrival $group0_pins] - $origin}]
+set bank_mean [expr {$bank_total / max(1, $bank_count)}]
+set capture_pins [get_pins -hierarchical *.u_store.u_bank*.dout_q*/D]
+set capture_path [lindex [find_timing_paths -path_delay max -to $capture_pins] 0]
+if {$capture_path eq ""} {
+  puts "FAIL no setup path into the bank capture registers"
+  exit 1
+}
 set report [open $stage_dir/clock_check.txt w]
 foreach line [list \
   [format "sinks: %d registers, %d bank clock pins, times from the clk bond pin at %.3f ns" $register_count $bank_count $origin] \
@@ -94,6 +109,10 @@ foreach line [list \
   [format "latest: %.3f ns at %s" {*}$latest] \
   [format "mean register arrival %.3f ns, mean bank pin arrival %.3f ns" \
     [expr {$register_total / max(1, $register_count)}] [expr {$bank_total / max(1, $bank_count)}]] \
+  [format "bank lead %.3f ns over the mean of %d group 0 registers at %.3f ns" [expr {$group0_mean - $bank_mean}] \
+    [llength $group0_pins] $group0_mean] \
+  [format "read capture setup slack %.3f ns at %s" [get_property $capture_path slack] \
+    [get_full_name [get_property $capture_path endpoint]]] \
   [format "insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f)" $insertion $max_insertion $skew $max_skew]] {
   puts $line
   puts $report $line
