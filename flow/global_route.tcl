@@ -15,7 +15,12 @@ global_route -congestion_iterations 100 -congestion_report_file $stage_dir/conge
 estimate_parasitics -global_routing
 report_timing_summary global_route
 
-# the bank and capture branches set again on routed lengths, which follow the extraction within 0.05 ns
+# The bank and capture branches are set again on routed lengths, which follow the extraction within
+# 0.05 ns. The resizer places a buffer through the legalizer, which divides by zero until it has
+# legalized once in the session (run clean-4), so a legalization that moves nothing comes first.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 trim_bank_clocks 0.4 0 {
   global_route -start_incremental
   detailed_placement
