@@ -85,6 +85,15 @@ limit. Every input pad whose loads lie more than 300 um away now drives them thr
 untouched, and the shift-mode hold repair then stopped with RSZ-3009 on ``strobe_sample[10]``, whose
 scan-in needs hold delay there, so neither is held now.
 
+Global route
+------------
+
+The trial went on through the global-route stage, still on the old RTL. The bank lead there was
+0.363 ns after the trim, the repair left the worst clk_core path at -0.420 ns, again the moments
+unit's IQ product (clean-3: -0.403 ns), with 12 ``sg13g2_buf_1`` in strings that the stage may not
+take out, and shift-mode hold at the fast corner ended at -0.140 ns before the eco stage (clean-3:
+-0.145 ns). The moments change of record place-10 removes that path, so the trial was not routed.
+
 =========================================  ================  ================
 figure                                     clean-3           cts-12
 =========================================  ================  ================
@@ -92,6 +101,7 @@ clk_core setup at placement                -0.226 ns         -0.226 ns
 clk_core setup after the tree stage        -0.650 ns         -0.131 ns
 sg13g2_buf_1 repair buffers in strings     85 (tree stage)   0
 bank lead, end of the tree stage           0.145 ns          0.589 ns (set)
+clk_core setup after global-route repair   -0.403 ns         -0.420 ns
 =========================================  ================  ================
 
 The leads are taken against the mean group 0 register in cts-12 and against the store's result

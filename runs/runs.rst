@@ -50,6 +50,8 @@ so-gclk    clocks, slack    -0.188    -0.194    0.051     -         -      2,016
 eco-5      slack, design    0.059     0         0.047     0         0      2,016,450     clean-2 + second round
 signoff-4  whole sign-off   0.059     0         0.047     0         0      2,016,450     ac30b3c
 clean-3    final, partial   -0.038    -0.050    0.018     0         0      2,017,757     ad57a65, clean clone
+place-10   placement        -3.886    -34.39    0.078     -         -      1,901,207     73dd1c2
+cts-12     global, trial    -4.854    -45.97    -3.020    0         -      2,016,076     ad57a65 + flow edits
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -108,3 +110,8 @@ signoff-4), whose final database is the same as eco-5's.
 The clean-3 row gives the sign-off's slack, electrical and clocks checks alone on the final database
 of the group clocks' flow (record clean-3); the whole sign-off step had not finished when the session
 ended.
+The place-10 row is the moments change at placement (record place-10), and the cts-12 row a trial of
+the tree and global-route stages on clean-3's global placement with the flow changes of record
+cts-12, on the old RTL; its clk_core setup was -0.131 ns after the tree and -0.420 ns after the
+global-route repair, and the worst slack and hold in the row are the two-corner session's readout
+figures, as in the rows from cts-10 on.
