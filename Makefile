@@ -62,7 +62,8 @@ STAGE_INPUTS_place := $(GLOBAL) flow/place.tcl flow/scan.tcl flow/common.tcl flo
 STAGE_INPUTS_cts := $(PLACED) flow/cts.tcl flow/clock_lead.tcl flow/shift_hold.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_global_route_func := $(CTS) flow/global_route.tcl flow/clock_lead.tcl flow/hold.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
   $(FUNC_SDC)
-STAGE_INPUTS_global_route := $(GLOBAL_ROUTE_FUNC) flow/readout_hold.tcl flow/global_route_shift.tcl flow/hold.tcl \
+STAGE_INPUTS_global_route := $(GLOBAL_ROUTE_FUNC) flow/readout_hold.tcl flow/global_route_shift.tcl \
+  flow/global_route_final.tcl flow/hold.tcl \
   flow/common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_routed := $(GLOBAL_ROUTE) flow/detail_route.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl
 STAGE_INPUTS_eco := $(ROUTED) flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_common.tcl flow/hold.tcl \
@@ -129,7 +130,8 @@ $(GLOBAL_ROUTE_FUNC): $(BUILD)/route/global_route_func.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(CTS) OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route.log flow/global_route.tcl
 
-# readout port register hold, then shift-mode hold and antennas, in sessions of one corner each
+# readout port register hold, then shift-mode hold and antennas, in sessions of one corner each, and
+# setup once more on the routes that detailed routing follows
 $(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
 	STAGE_DIR=$(dir $@) INPUT=$(GLOBAL_ROUTE_FUNC) OUTPUT=$(dir $@)readout_hold_slow.odb CORNER=slow $(OPENROAD) \
 	  -log $(dir $@)readout_hold_slow.log flow/readout_hold.tcl
@@ -137,8 +139,10 @@ $(GLOBAL_ROUTE): $(BUILD)/route/global_route.hash
 	  -log $(dir $@)readout_hold_fast.log flow/readout_hold.tcl
 	STAGE_DIR=$(dir $@) INPUT=$(dir $@)readout_hold.odb OUTPUT=$(dir $@)global_route_shift_slow.odb CORNER=slow $(OPENROAD) \
 	  -log $(dir $@)global_route_shift_slow.log flow/global_route_shift.tcl
-	STAGE_DIR=$(dir $@) INPUT=$(dir $@)global_route_shift_slow.odb OUTPUT=$@ CORNER=fast $(OPENROAD) \
-	  -log $(dir $@)global_route_shift_fast.log flow/global_route_shift.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)global_route_shift_slow.odb OUTPUT=$(dir $@)global_route_shift.odb CORNER=fast \
+	  $(OPENROAD) -log $(dir $@)global_route_shift_fast.log flow/global_route_shift.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)global_route_shift.odb OUTPUT=$@ $(OPENROAD) -log $(dir $@)global_route_final.log \
+	  flow/global_route_final.tcl
 
 $(ROUTED): $(BUILD)/route/routed.hash
 	@mkdir -p $(dir $@)
