@@ -134,9 +134,9 @@ proc split_far_loads {iterm name} {
   return 1
 }
 
-# Outputs with an edge of at least min_edge on a path within window of failing, or on a design-rule
-# miss, are sized up or buffered where hold allows. register_share estimates a register's own stage
-# delay as that share of its edge, and 0 leaves registers alone.
+# Outputs with an edge of at least min_edge on a path within window of failing, and every driver of a
+# design-rule miss, are sized up or buffered where hold allows. register_share estimates a register's
+# own stage delay as that share of its edge, and 0 leaves registers alone.
 proc strengthen_drivers {report min_edge window register_share prefix} {
   set electrical [electrical_drivers $report]
 
@@ -155,9 +155,12 @@ proc strengthen_drivers {report min_edge window register_share prefix} {
   set candidates {}
   foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < $min_edge} continue
+    if {$slew eq ""} continue
     set name [get_full_name $pin]
-    if {$name in $split_drivers || ([get_property $pin slack_max] > $window && $name ni $electrical)} continue
+    if {$name in $split_drivers} continue
+
+    # A design-rule miss counts whatever the edge, since the bank pins' limit is 0.6 ns (run clean-4).
+    if {$name ni $electrical && ($slew < $min_edge || [get_property $pin slack_max] > $window)} continue
     set inst [lindex [get_cells -of_objects $pin] 0]
     set cell [get_name [get_property $inst liberty_cell]]
     if {[string match sg13g2_IOPad* $cell] || [regexp {^(clkbuf_|clock_|shift_clock|u_core\.u_clocking\.)} $name]} continue
