@@ -52,7 +52,7 @@ workload and the IR drop that it gives are listed under Sign-off state.
 
 The pads are placed in the order below. Positions are the centres of the
 bond pads, in µm from the lower left corner of the die, as placed in the
-final database of run signoff-4. The pin of each port is a 70 x 70 µm
+final database of run clean-4. The pin of each port is a 70 x 70 µm
 TopMetal2 shape over its bond pad.
 
 .. list-table:: Pad ring
@@ -417,12 +417,12 @@ muxes select the undelayed root.
      - 3.0, 4.65, 2.1
      - strobe capture, FIFO, I/Q correction, reset synchronizers, CORDIC head
 
-The lengths below are those of the final netlist of run signoff-4, where the
-shift simulation passed through all eight chains. The longest chain is 2.6%
+The lengths below are those of the final netlist of run clean-4, where the
+shift simulation passed through all eight chains. The longest chain is 3.4%
 longer than the shortest, against a limit of 5%. A load of the longest chain
-takes 631 shifts, 25.2 µs at 25 MHz.
+takes 636 shifts, 25.4 µs at 25 MHz.
 
-.. list-table:: Scan chains (run signoff-4)
+.. list-table:: Scan chains (run clean-4)
    :header-rows: 1
    :widths: 10 10 28 24 28
 
@@ -445,12 +445,12 @@ takes 631 shifts, 25.2 µs at 25 MHz.
      - g1
      - ``strobe_sample[2]``
      - ``rd_data[2]``
-     - 630
+     - 635
    * - 3
      - g1
      - ``strobe_sample[3]``
      - ``rd_data[3]``
-     - 631
+     - 636
    * - 4
      - g2
      - ``strobe_sample[4]``
@@ -507,12 +507,11 @@ shift simulation on the final netlist.
 Sign-off state
 ==============
 
-The chip is not signed off. The last whole sign-off run, signoff-4 on the
-flow of commit ac30b3c, ended open with 26 checks passed, setup and hold in
-both modes at every corner among them. The current flow, commit ad57a65,
-gives each scan group a generated shift clock. Its run clean-3 passed the
-clocks check but took only the slack, electrical and clocks checks, because
-the session ended before the whole sign-off step finished.
+The chip is not signed off. The closure run clean-4, ``make signoff`` on a
+clean clone of commit 8ba122e, ended with SIGNOFF FAIL: 25 checks passed,
+setup and hold in both modes at every corner among them, and the electrical,
+clocks and record checks failed, with the routing check open on a fault of
+the sign-off command. Every figure below comes from that run.
 
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and
@@ -538,32 +537,32 @@ routing and the antenna check see the banks through their LEF abstract.
      - run
      - rests on
    * - power
-     - acquisition workload (55 MS/s over all banks) 67.3 mW, shift workload (every chain shifting alternating bits at 25 MHz) 55.8 mW
-     - signoff-4
+     - acquisition workload (55 MS/s over all banks) 67.6 mW, shift workload (every chain shifting alternating bits at 25 MHz) 56.0 mW
+     - clean-4
      - typical corner only
    * - static IR drop, limit 1.6%
-     - acquisition 0.42% VDD, 0.46% VSS (5.04 and 5.51 mV), shift 0.21% VDD, 0.20% VSS
-     - signoff-4
+     - acquisition 0.41% VDD, 0.46% VSS (4.96 and 5.52 mV), shift 0.20% VDD, 0.20% VSS
+     - clean-4
      - typical power, bank LEF abstract
    * - setup and hold, both modes
-     - setup +0.059 ns (functional, slow), hold +0.047 ns (shift, fast)
-     - signoff-4
+     - setup +0.151 ns (functional, slow), hold +0.052 ns (shift, fast) and +0.054 ns (functional, fast)
+     - clean-4
      - scaled nominal extraction
    * - readout port, 6.7 ns into 10 pF
-     - met at the slow corner
-     - signoff-4
+     - +0.182 ns at the slow corner
+     - clean-4
      - scaled nominal extraction
    * - detailed routing, antennas
      - no violation
-     - signoff-4
+     - clean-4
      - bank LEF abstract
    * - DRC
      - clean with the main and density rules, extra rules not run, 844 Pad.fR markers where the bond pads meet their I/O cells not counted
-     - signoff-4
+     - clean-4
      - banks and pad cells as black boxes
    * - LVS
      - 24 of 24 items
-     - signoff-4
+     - clean-4
      - banks and pad cells as black boxes
 
 Open items
@@ -577,33 +576,17 @@ Open items
      - figure
      - run
      - estimate
-   * - setup, functional, slow
-     - −0.038 ns on 2 of 11,234 endpoints (TNS −0.050 ns) in the moments unit's IQ product, met at +0.059 ns on the chip of run signoff-4
-     - clean-3
+   * - slew, every corner, both modes
+     - 4 pins over at the slow corner, worst ``u_bank0`` A_BIST_ADDR[8] 0.627 ns against 0.595 ns, and 2 pins at the typical and fast corners by at most 0.007 ns; the BIST address pins of banks 0 and 1
+     - clean-4
      - yes, scaled nominal extraction
-   * - slew, slow, both modes
-     - 11 pins over, worst 2.959 ns against 2.507 ns, on two of the store's write-data nets (``bank_din[41]``, ``bank_din[46]``) and the repair buffers that they drive
-     - signoff-4
+   * - clock slew, typical
+     - one pin, ``u_fifo.drop_toggle`` on the strobe clock, 151.84 ps against 150 ps
+     - clean-4
      - yes, scaled nominal extraction
-   * - slew, slow, current flow
-     - 8 pins over, among them the ``test_mode`` pad's core-side output at 1.422 ns against 1.2 ns, whose cause was not looked into
-     - clean-3
-     - yes, scaled nominal extraction
-   * - capacitance, slow, both modes
-     - 3 register outputs over, worst 329.2 fF against 300 fF, and 2 register outputs in the current flow, worst 318.2 fF
-     - signoff-4, clean-3
-     - yes, scaled nominal extraction
-   * - shift port register spread, limit 1.2 ns
-     - 1.973 ns slow and 1.246 ns typical with one shift clock, 0.228 ns within each group clock of the current flow
-     - signoff-4, clean-3
-     - slow figures, scaled nominal extraction
    * - signal layers
      - the sign-off counts the pins of the ports on TopMetal2 over the bond pads as 60 nets above Metal5, while the routed database has 0 µm of wire on TopMetal1 and TopMetal2, so this miss is held as a fault of the sign-off tool
-     - signoff-4
-     - no
-   * - whole sign-off of the current flow
-     - DRC, LVS, IR drop, the bench checks, the chain checks and the shift simulation were not run on the database of run clean-3. Run signoff-4 reused the build of run clean-2 up to detailed routing.
-     - clean-3
+     - clean-4
      - no
    * - bin count saturation
      - needs 2^24 hits and is tested by the store's unit testbench only

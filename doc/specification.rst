@@ -845,10 +845,13 @@ placement estimate does (run cts-12), and after global routing delay can only
 be added, because the resizer's buffer removal crashes the router on a routed
 clock net. The tree stage therefore sets leads of 0.6 ns (bank pins) and
 0.15 ns (capture registers) on the estimate, and the global-route stage adds
-delay to bring them to 0.4 ns and level. In run clean-3 the routed lengths
-put the bank pins at 3.202 ns and the store's result registers at 3.205 ns,
-and the extraction at 3.101 and 3.148 ns, so a lead set on routed lengths
-holds to within about 0.05 ns.
+delay to bring them to 0.4 ns and level. In run clean-4 routing put the
+bank pins 0.31 ns later than the estimate did, so the lead was 0.286 ns after
+global routing with no delay to add, and 0.362 ns on the extracted wires,
+with the read capture at +1.188 ns and skew over all sinks 0.541 ns. In run
+clean-3 the routed lengths put the bank pins at 3.202 ns and the store's
+result registers at 3.205 ns, and the extraction at 3.101 and 3.148 ns, so a
+lead set on routed lengths holds to within about 0.05 ns.
 
 .. list-table:: Insertion budget, slow corner, functional mode, from the ``clk`` bond pin
    :header-rows: 1

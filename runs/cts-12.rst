@@ -1,5 +1,5 @@
 CTS 12: where clean-3 lost setup, and the bank clock lead
-========================================================
+==========================================================
 
 Clean-3 (the flow of commit ad57a65, group clocks) had +0.18 ns of clk_core slack on some paths at
 placement and -0.794 ns on the extracted wires of the routed chip, which two eco rounds brought to

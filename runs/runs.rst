@@ -43,15 +43,16 @@ route-3    slack, design    -0.860    -13.93     -0.025    0         -      2,01
 eco-2      slack, design    -0.188    -0.194     0.051     0         0      2,016,281     route-3 + eco edits
 signoff-3  whole sign-off   -0.188    -0.194     0.051     0         0      2,016,281     fea21bf
 clean-1    make signoff     -0.860    -13.93     -0.025    0         0      2,014,498     7db9d37, clean clone
-eco-3      final reports    -0.063    -         0.046     0         0      -             fea21bf + eco trial
-eco-4      final reports    -1.951    -         0.054     0         0      -             fea21bf + eco trial
-clean-2    make signoff     -0.188    -0.194    0.051     0         0      2,016,281     56a1513, 0fce530 from eco
-so-gclk    clocks, slack    -0.188    -0.194    0.051     -         -      2,016,281     clean-2 + group clocks
-eco-5      slack, design    0.059     0         0.047     0         0      2,016,450     clean-2 + second round
-signoff-4  whole sign-off   0.059     0         0.047     0         0      2,016,450     ac30b3c
-clean-3    final, partial   -0.038    -0.050    0.018     0         0      2,017,757     ad57a65, clean clone
-place-10   placement        -3.886    -34.39    0.078     -         -      1,901,207     73dd1c2
-cts-12     global, trial    -4.854    -45.97    -3.020    0         -      2,016,076     ad57a65 + flow edits
+eco-3      final reports    -0.063    -          0.046     0         0      -             fea21bf + eco trial
+eco-4      final reports    -1.951    -          0.054     0         0      -             fea21bf + eco trial
+clean-2    make signoff     -0.188    -0.194     0.051     0         0      2,016,281     56a1513, 0fce530 from eco
+so-gclk    clocks, slack    -0.188    -0.194     0.051     -         -      2,016,281     clean-2 + group clocks
+eco-5      slack, design    0.059     0          0.047     0         0      2,016,450     clean-2 + second round
+signoff-4  whole sign-off   0.059     0          0.047     0         0      2,016,450     ac30b3c
+clean-3    final, partial   -0.038    -0.050     0.018     0         0      2,017,757     ad57a65, clean clone
+place-10   placement        -3.886    -34.39     0.078     -         -      1,901,207     73dd1c2
+cts-12     global, trial    -4.854    -45.97     -3.020    0         -      2,016,076     ad57a65 + flow edits
+clean-4    whole sign-off   0.151     0          0.052     0         0      2,007,015     8ba122e, clean clone
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -115,3 +116,6 @@ the tree and global-route stages on clean-3's global placement with the flow cha
 cts-12, on the old RTL; its clk_core setup was -0.131 ns after the tree and -0.420 ns after the
 global-route repair, and the worst slack and hold in the row are the two-corner session's readout
 figures, as in the rows from cts-10 on.
+The clean-4 row is ``make signoff`` from an empty build folder on commit 8ba122e (record clean-4), with
+the sign-off's own figures: setup at the slow corner in functional mode and the worst hold of every
+mode and corner (shift, fast).
