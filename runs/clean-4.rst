@@ -94,7 +94,9 @@ which the tree builder runs from its ``sg13g2_buf_16`` past the register to a le
 and which carries 8 antenna diodes beside the register; no step of the flow repairs a clock pin's
 slew. The record check failed because the run was made without ``--record`` after the design had
 moved; the figures of the fast checks were recorded afterwards from the same database (``--only``
-with ``--record``, out folder record-clean4) into ``runs/signoff.csv``. The routing row is the
+with ``--record``, out folder record-clean4) into ``runs/signoff.csv``; that partial run wrote 13
+figures and gave the same electrical, clocks and routing items, and its goals item erred because the
+bench, which measures ``bench_cycles_per_strobe``, was left out of it. The routing row is the
 ``tool:`` row of earlier runs, seen again with signoff 1.6d.
 
 The memory BIST simulation on the final netlist passed all eight banks (MBIST_RESULT 0x00000003,
