@@ -981,7 +981,13 @@ several ``sg13g2_buf_1`` in series into the very path that it works on (22
 of them on the moments product in run clean-3, 0.65 ns short after it), so
 after each setup repair every repair buffer of that size that drives or
 follows another one alone is removed and the repair is run again, up to
-three times. After global routing the strings stay, for the same crash. Sessions that load both corners give the
+three times. After global routing the strings stay, for the same crash.
+The readout and shift-mode sessions after the functional global-route repair
+each route the chip again from scratch, and detailed routing follows the last
+of those routes, which in run clean-4 stretched one net from 0.132 to
+0.366 pF and took its path from +1.863 to −1.953 ns. A last functional
+session therefore repairs design rules and setup, to a 0.2 ns margin, on the
+routes that detailed routing follows. Sessions that load both corners give the
 divided readout clocks the wrong corner's latency up to the divider, so
 paths into ``clk_rd`` and ``clk_rd_port`` are left out of repair there. The
 hold of the port registers' data, scan and reset inputs is set instead in
