@@ -6,7 +6,7 @@ quadrature reference clock through an asynchronous FIFO, corrects the I/Q pair, 
 a pipelined CORDIC, unwraps it into time modulo the pattern period and adds the sample into one of
 4,096 bins held in eight 512x64 SRAM banks. The host configures the chip over SPI and reads the
 averaged record through an 8-bit forwarded-clock port. The chip is one flat level on a
-2,880 x 2,170 um die with 76 pads, seal ring and fill, and full scan in eight chains of four
+2,880 x 2,170 um die with 76 pads, seal ring and fill, and full scan in eight chains in four
 staggered shift-clock groups. The design is given in *Prairie-TBC specification*, its pins and
 registers in *Prairie-TBC interface*, what integration and test need in *Prairie-TBC integration*,
 and the review of the plan in *Prairie-TBC design review*, all under `doc/`.
