@@ -80,7 +80,7 @@ that detailed routing follows, which clean-4 lost 2.2 ns of before its eco round
 commit 1e153b7 lets the eco rounds take every driver of a design-rule miss, which the bank BIST
 address pins needed. No step repairs a clock pin's slew yet.
 
-`.ci/run` passed on a clean clone of commit dc49cc0 with an empty HOME in 954 s.
+`.ci/run` passed on a clean clone of commit 4127439 with an empty HOME in 914 s.
 
 Release 1.0 is not made: it waits for a `make signoff` of one commit that closes every check but the
 routing `tool:` row, and `signoff run signoff/prairie_tbc.toml --release` on its result.
