@@ -53,6 +53,7 @@ clean-3    final, partial   -0.038    -0.050     0.018     0         0      2,01
 place-10   placement        -3.886    -34.39     0.078     -         -      1,901,207     73dd1c2
 cts-12     global, trial    -4.854    -45.97     -3.020    0         -      2,016,076     ad57a65 + flow edits
 clean-4    whole sign-off   0.151     0          0.052     0         0      2,007,015     8ba122e, clean clone
+eco-6      slack, design    0.152     -          -         -         0      -             clean-4 + 1e153b7 trial
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -119,3 +120,6 @@ figures, as in the rows from cts-10 on.
 The clean-4 row is ``make signoff`` from an empty build folder on commit 8ba122e (record clean-4), with
 the sign-off's own figures: setup at the slow corner in functional mode and the worst hold of every
 mode and corner (shift, fast).
+The eco-6 row is a third eco round with the design-rule fix of commit 1e153b7 on clean-4's eco
+database (record eco-6): its setup is the flow's final report, and the sign-off's electrical, slack
+and antenna checks alone were run (electrical and slack passed, 2 antenna violations).
