@@ -829,6 +829,11 @@ of ``sg13g2_buf_16`` stages at most 600 µm apart that run along the spine
 and the strips, so no clock wire crosses a bank. After the trees are built
 the taps are balanced on the slowest by buffers ahead of them. Taps and hubs
 are inverters because the tree builder skips a net that a buffer drives.
+Where the tree builder leaves a register on a branch net that spans more
+than 300 µm and drives other tree buffers, that register gets an
+``sg13g2_buf_4`` beside it, so that every register clock pin sees the slew
+of a leaf net. In run clean-4 one such pin in the strobe tree had 151.84 ps
+at the typical corner, against the 150 ps limit.
 
 The SRAM clock pins (A_CLK and A_BIST_CLK) and the capture clock gates hang
 on two branches from the end of the trunk. The bank pins are clocked 0.4 ns

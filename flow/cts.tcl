@@ -364,6 +364,35 @@ foreach inst [$block getInsts] {
 }
 puts "clock nets split for fanout: $split"
 
+# The tree builder hangs a few registers straight on a branch net that runs on to leaf buffers far
+# away, so their clock pins see the slew of the whole branch (151.84 ps at typical against 150 ps on
+# u_core.u_fifo.drop_toggle, run clean-4). Each such register gets a leaf buffer beside it, as its
+# neighbours have.
+set leafed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [output_net $inst]
+  set branches 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    if {[string match clkbuf_* [$load getName]]} {
+      incr branches
+    } elseif {![is_buffer $load] && ![string match sg13g2_inv_* [[$load getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  set box [$net getTermBBox]
+  if {$branches == 0 || [llength $sinks] == 0 || [$box dx] + [$box dy] < 300 * $dbu} continue
+  foreach iterm $sinks {
+    add_buffer sg13g2_buf_4 [$net getName] [pin_names [list $iterm]] [centre_of [$iterm getInst]] \
+      [$inst getName]_leaf$leafed
+    incr leafed
+  }
+}
+puts "registers on long branch nets given a leaf buffer: $leafed"
+
 # The tree builder gives each test input of the strobe, spi and port muxes a tree of its own, whose
 # root sits at that mux, up to 1 mm from its group mux. A buffer beside the group mux takes that wire,
 # so that the group mux drives only its register tree.

@@ -5,11 +5,13 @@ proc route_with_antennas {name} {
   global stage_dir
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $stage_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
-  for {set round 1} {$round <= 3} {incr round} {
+  # A net that the router takes again after its diodes can break the rule again (2 left after three
+  # rounds in run eco-6), so later rounds repair with a wider margin.
+  for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas -report_file $stage_dir/${name}_antenna_$round.rpt]
     puts "antenna violations before repair round $round: $violations"
     if {$violations == 0} break
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {10 * $round}]
     detailed_route -output_drc $stage_dir/${name}_drc_$round.rpt -droute_end_iter 64 -verbose 1
   }
   puts "antenna violations after routing: [check_antennas -report_file $stage_dir/${name}_antenna.rpt]"
