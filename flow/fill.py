@@ -69,4 +69,41 @@ for info, layer in zip(layout.layer_infos(), layout.layer_indexes()):
     if not square.empty():
         print(f"{info}: {count} squares, {100 * count * square.area() / die:.2f}% of the die")
 
+# Metal5 squares between the routes
+# The kit's metal filler puts 1 um squares 2 um apart in the gaps between Metal5 routes over the banks
+# and the spine, and one 800 um window there had 24.8% of Metal5 against the 25% minimum (M5Fil.h, run
+# clean-5). Inside the pad ring those small squares are replaced by squares of 2 um on a 3 um pitch,
+# then 1 um on a 2 um pitch where no larger one fits, each 0.6 um from Metal5 and the kit's large
+# squares and 1.6 um from TRANS.
+pads = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pads.insert(instance.bbox())
+core_side = inside.sized(-um(4.9)) - pads.merged().sized(um(2.0))
+
+small = layout.cell("Met5_S_FILL_CELL")
+instances = [instance for instance in top.each_inst() if small is not None and instance.cell_index == small.cell_index()]
+inner = pya.Region([instance.bbox() for instance in instances]).inside(core_side)
+corners = {(polygon.bbox().left, polygon.bbox().bottom) for polygon in inner.each()}
+removed = 0
+for instance in instances:
+    if (instance.bbox().left, instance.bbox().bottom) in corners:
+        instance.delete()
+        removed += 1
+print(f"67/22: {removed} of the kit's small squares removed inside the pad ring")
+
+blocked = (drawn(67) + drawn(67, 2) + drawn(67, 22)).sized(um(0.1)) + drawn(26).sized(um(1.1)) + \
+    drawn(67, 23) + drawn(67, 24) + drawn(160)
+metal5_region = core_side - blocked
+for size, pitch in ((2.0, 3.0), (1.0, 2.0)):
+    tile = layout.create_cell(f"{top.name}_fill_metal5_{int(size)}")
+    inset = (pitch - size) / 2
+    tile.shapes(layout.layer(67, 22)).insert(pya.Box(um(inset), um(inset), um(inset + size), um(inset + size)))
+    top.fill_region(metal5_region, tile.cell_index(), pya.Box(0, 0, um(pitch), um(pitch)), pya.Point(0, 0))
+    count = sum(parent.inst().size() for parent in tile.each_parent_inst())
+    if count == 0:
+        raise RuntimeError(f"no {size} um Metal5 square fits inside the seal ring of {input}")
+    print(f"67/22: {count} squares of {size} um, {100 * count * size * size / die:.2f}% of the die")
+    metal5_region -= pya.Region(tile.begin_shapes_rec(layout.layer(67, 22))).sized(um(0.1))
+
 layout.write(output)
