@@ -52,7 +52,7 @@ workload and the IR drop that it gives are listed under Sign-off state.
 
 The pads are placed in the order below. Positions are the centres of the
 bond pads, in µm from the lower left corner of the die, as placed in the
-final database of run clean-4. The pin of each port is a 70 x 70 µm
+final database of run clean-5. The pin of each port is a 70 x 70 µm
 TopMetal2 shape over its bond pad.
 
 .. list-table:: Pad ring
@@ -417,12 +417,12 @@ muxes select the undelayed root.
      - 3.0, 4.65, 2.1
      - strobe capture, FIFO, I/Q correction, reset synchronizers, CORDIC head
 
-The lengths below are those of the final netlist of run clean-4, where the
+The lengths below are those of the final netlist of run clean-5, where the
 shift simulation passed through all eight chains. The longest chain is 3.4%
 longer than the shortest, against a limit of 5%. A load of the longest chain
 takes 636 shifts, 25.4 µs at 25 MHz.
 
-.. list-table:: Scan chains (run clean-4)
+.. list-table:: Scan chains (run clean-5)
    :header-rows: 1
    :widths: 10 10 28 24 28
 
@@ -507,11 +507,12 @@ shift simulation on the final netlist.
 Sign-off state
 ==============
 
-The chip is not signed off. The closure run clean-4, ``make signoff`` on a
-clean clone of commit 8ba122e, ended with SIGNOFF FAIL: 25 checks passed,
-setup and hold in both modes at every corner among them, and the electrical,
-clocks and record checks failed, with the routing check open on a fault of
-the sign-off command. Every figure below comes from that run.
+The chip is not signed off. The closure run clean-5, ``make signoff`` on a
+clean clone of commit b46420e, ended with SIGNOFF FAIL: 26 checks passed,
+setup and hold in both modes at every corner, slew and clock slew among
+them, and the drc (one Metal5 density window) and record checks failed, with
+the routing check open on a fault of the sign-off command. Every figure below
+comes from that run.
 
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and
@@ -538,31 +539,27 @@ routing and the antenna check see the banks through their LEF abstract.
      - rests on
    * - power
      - acquisition workload (55 MS/s over all banks) 67.6 mW, shift workload (every chain shifting alternating bits at 25 MHz) 56.0 mW
-     - clean-4
+     - clean-5
      - typical corner only
    * - static IR drop, limit 1.6%
-     - acquisition 0.41% VDD, 0.46% VSS (4.96 and 5.52 mV), shift 0.20% VDD, 0.20% VSS
-     - clean-4
+     - acquisition 0.42% VDD, 0.44% VSS (5.06 and 5.28 mV), shift 0.21% VDD, 0.20% VSS
+     - clean-5
      - typical power, bank LEF abstract
    * - setup and hold, both modes
-     - setup +0.151 ns (functional, slow), hold +0.052 ns (shift, fast) and +0.054 ns (functional, fast)
-     - clean-4
+     - setup +0.015 ns (functional, slow), hold +0.050 ns (shift, fast) and +0.066 ns (functional, fast)
+     - clean-5
      - scaled nominal extraction
    * - readout port, 6.7 ns into 10 pF
-     - +0.182 ns at the slow corner
-     - clean-4
+     - +0.197 ns at the slow corner
+     - clean-5
      - scaled nominal extraction
    * - detailed routing, antennas
      - no violation
-     - clean-4
+     - clean-5
      - bank LEF abstract
-   * - DRC
-     - clean with the main and density rules, extra rules not run, 844 Pad.fR markers where the bond pads meet their I/O cells not counted
-     - clean-4
-     - banks and pad cells as black boxes
    * - LVS
      - 24 of 24 items
-     - clean-4
+     - clean-5
      - banks and pad cells as black boxes
 
 Open items
@@ -576,17 +573,13 @@ Open items
      - figure
      - run
      - estimate
-   * - slew, every corner, both modes
-     - 4 pins over at the slow corner, worst ``u_bank0`` A_BIST_ADDR[8] 0.627 ns against 0.595 ns, and 2 pins at the typical and fast corners by at most 0.007 ns; the BIST address pins of banks 0 and 1
-     - clean-4
-     - yes, scaled nominal extraction
-   * - clock slew, typical
-     - one pin, ``u_fifo.drop_toggle`` on the strobe clock, 151.84 ps against 150 ps
-     - clean-4
-     - yes, scaled nominal extraction
+   * - DRC
+     - one marker of M5Fil.h, Metal5 and its fill covering 24.8% of the 800 µm window centred at (1200, 800) µm against 25%, the gds stage's own Metal5 fill added since; extra rules not run, 844 Pad.fR markers where the bond pads meet their I/O cells not counted
+     - clean-5
+     - banks and pad cells as black boxes
    * - signal layers
      - the sign-off counts the pins of the ports on TopMetal2 over the bond pads as 60 nets above Metal5, while the routed database has 0 µm of wire on TopMetal1 and TopMetal2, so this miss is held as a fault of the sign-off tool
-     - clean-4
+     - clean-5
      - no
    * - bin count saturation
      - needs 2^24 hits and is tested by the store's unit testbench only

@@ -853,7 +853,9 @@ clock net. The tree stage therefore sets leads of 0.6 ns (bank pins) and
 delay to bring them to 0.4 ns and level. In run clean-4 routing put the
 bank pins 0.31 ns later than the estimate did, so the lead was 0.286 ns after
 global routing with no delay to add, and 0.362 ns on the extracted wires,
-with the read capture at +1.188 ns and skew over all sinks 0.541 ns. In run
+with the read capture at +1.188 ns and skew over all sinks 0.541 ns. Run
+clean-5 gave 0.316 ns after global routing and 0.313 ns extracted, with the
+read capture at +1.033 ns and skew 0.489 ns. In run
 clean-3 the routed lengths put the bank pins at 3.202 ns and the store's
 result registers at 3.205 ns, and the extraction at 3.101 and 3.148 ns, so a
 lead set on routed lengths holds to within about 0.05 ns.

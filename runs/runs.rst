@@ -54,6 +54,8 @@ place-10   placement        -3.886    -34.39     0.078     -         -      1,90
 cts-12     global, trial    -4.854    -45.97     -3.020    0         -      2,016,076     ad57a65 + flow edits
 clean-4    whole sign-off   0.151     0          0.052     0         0      2,007,015     8ba122e, clean clone
 eco-6      slack, design    0.152     -          -         -         0      -             clean-4 + 1e153b7 trial
+cts-13     tree, trial      -4.859    -41.87     -2.806    -         -      1,991,878     b46420e
+clean-5    whole sign-off   0.015     0          0.050     0         1      2,009,236     b46420e, clean clone
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing

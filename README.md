@@ -21,32 +21,32 @@ capture clock branches in orange along the channels, and the clock taps as magen
 
 ## Targets and results
 
-The figures are those of run clean-4: `make signoff` on a clean clone of commit 8ba122e with an
-empty build folder (record clean-4). Sign-off figures are the `signoff` command's own, at the slow,
+The figures are those of run clean-5: `make signoff` on a clean clone of commit b46420e with an
+empty build folder (record clean-5). Sign-off figures are the `signoff` command's own, at the slow,
 typical and fast corners with 5% OCV, in both modes.
 
-| target | specification | measured in clean-4 | state |
+| target | specification | measured in clean-5 | state |
 |---|---|---|---|
-| setup, every mode and corner, extracted | slack not negative | +0.151 ns (functional, slow); shift mode +13.387 ns | met |
-| hold, every mode and corner | slack not negative | +0.054 ns (functional, fast), +0.052 ns (shift, fast) | met |
+| setup, every mode and corner, extracted | slack not negative | +0.015 ns (functional, slow); shift mode +13.945 ns | met |
+| hold, every mode and corner | slack not negative | +0.066 ns (functional, fast), +0.050 ns (shift, fast) | met |
 | recovery and removal | slack not negative | worst removal +0.148 ns (fast) | met |
-| readout port, 6.7 ns into 10 pF against `clk_rd` | slack not negative | +0.182 ns (slow) | met |
+| readout port, 6.7 ns into 10 pF against `clk_rd` | slack not negative | +0.197 ns (slow) | met |
 | strobe, SPI and scan port budgets | slack not negative | met in both modes | met |
-| port register spread | sign-off clocks check | at most 0.104 ns (`clk_strobe`) and 0.132 ns (a shift group) | met |
-| clock slew | 150 ps at the typical corner | 151.84 ps on one pin (`u_fifo.drop_toggle`) | open, listed |
-| slew, capacitance, fanout | Liberty and SDC limits | 4 slew pins over at the slow corner, worst `u_bank0` A_BIST_ADDR[8] 0.627 ns against 0.595 ns; capacitance and fanout met | open, listed |
-| clock insertion and skew, extracted | at most 3.5 ns and 0.7 ns | 3.070 ns and 0.541 ns | met |
-| bank clock lead (plan: about 0.4 ns) | within the skew limit | 0.362 ns over the group 0 registers, read capture slack +1.188 ns | met |
+| port register spread | sign-off clocks check | at most 0.115 ns (`clk_strobe`) and 0.148 ns (a shift group) | met |
+| clock slew | 150 ps at the typical corner | 71.37 ps worst | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner in either mode | met |
+| clock insertion and skew, extracted | at most 3.5 ns and 0.7 ns | 2.968 ns and 0.489 ns | met |
+| bank clock lead (plan: about 0.4 ns) | within the skew limit | 0.313 ns over the group 0 registers, read capture slack +1.033 ns | met |
 | throughput | at most 2.0 core cycles per strobe | 2.000 (bench run saturate) | met |
 | bench on RTL and on the synthesized and final netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | met |
 | coverage of lines and branches | 90% | 98.997% of lines, 98.20% of branches | met |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 90.0% | met |
 | equivalence, RTL match, structure | proved | passed | met |
 | clock-domain crossings | every crossing listed with its scheme | 18 of 18 | met |
-| logic cells | about 30,000 planned | 38,785 without buffers at `CORDIC_ITERATIONS` = 12 | 12 is the count nearest 30,000 |
+| logic cells | about 30,000 planned | 38,775 without buffers at `CORDIC_ITERATIONS` = 12 | 12 is the count nearest 30,000 |
 | die area | at most 6,249,600 um2 | 6,249,600 um2 (2,880 x 2,170 um) | met |
 | macro area | at least 1,200,819 um2 | eight banks, 1,200,819 um2 | met |
-| utilization of the core left free by banks and halos | 53% | 53.0% placed; 61.0% on the final database, of which logic 50.9%, clock tree 4.9%, repair buffers 4.3%, hold padding 0.7%, antenna diodes 0.2% | met at placement |
+| utilization of the core left free by banks and halos | 53% | 53.0% placed; 61.2% on the final database, of which logic 50.9%, clock tree 5.0%, repair buffers 4.4%, hold padding 0.7%, antenna diodes 0.3% | met at placement |
 | scan chain balance | within 5% | 615 to 636 flops, 3.4% | met |
 | shift simulation through every chain, final netlist | every chain | 8 chains, 1,336 to 1,357 bits each | met |
 | memory BIST run, final netlist | all banks pass | 8 banks pass, DONE 96.0 us after the command | met |
@@ -54,36 +54,36 @@ typical and fast corners with 5% OCV, in both modes.
 | global and detailed routing | no overflow, no violation | none, none | met |
 | antennas | no violation | none | met |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the ports' own TopMetal2 pins on the bond pads | open, `tool:` row |
-| static IR drop, acquisition workload | 1.6% at the workload's power | 0.41% VDD, 0.46% VSS (4.96 and 5.52 mV) at 67.6 mW | met |
-| static IR drop, shift workload | 1.6% at the workload's power | 0.20% VDD, 0.20% VSS at 56.0 mW | met |
-| DRC, density | no marker | none with the main and density rules; the kit's extra rules are not run on a design of this size, and 844 Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | met |
+| static IR drop, acquisition workload | 1.6% at the workload's power | 0.42% VDD, 0.44% VSS (5.06 and 5.28 mV) at 67.6 mW | met |
+| static IR drop, shift workload | 1.6% at the workload's power | 0.21% VDD, 0.20% VSS at 56.0 mW | met |
+| DRC, density | no marker | one density marker, M5Fil.h: Metal5 covers 24.8% of one 800 um window over the banks against 25%; the kit's extra rules are not run on a design of this size, and 844 Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | open; fill fixed in commit 8d6eb08 |
 | LVS | clean | 24 of 24 items | met |
 | hand-off views | each read back by a tool | 21 views, every read-back check passes | met |
 
 ## Status
 
-The design is not signed off. Run clean-4 ended SIGNOFF FAIL with 25 checks passed, setup and hold
-met in both modes at every corner, DRC, LVS, antennas and both IR cases clean, and three checks
-failing: electrical (four bank BIST address pins up to 0.032 ns over their 0.595 ns slew limit),
-clocks (one clock pin 1.84 ps over the 150 ps slew limit at the typical corner) and record (the
-number of excepted endpoints moved from the recorded 11,702 to 11,778, since the run was made without
-`--record`; the fast checks' figures were recorded afterwards from the same database into
-`runs/signoff.csv`). The routing row stays open with its `tool:` reason. `signoff/pending` lists the
-electrical, clocks and routing items with their figures and causes. The project's own checks and the
-hand-off views all passed in the same run.
+The design is not signed off. Run clean-5 ended SIGNOFF FAIL with 26 checks passed: setup and hold
+met in both modes at every corner, electrical and clock slew clean at every corner, LVS, antennas
+and both IR cases clean. Two checks failed, and the routing row stays open with its `tool:` reason:
 
-Against the earlier runs, setup went from -0.038 ns (clean-3) to +0.151 ns, the write-data and
-register-output design-rule misses and the `test_mode` pad's edge are gone, and the bank clock lead
-after extraction went from 0.084 to 0.362 ns (records cts-12, place-10 and clean-4). Two changes
-made after clean-4 are not yet in a clean run: commit 91f675e repairs setup once more on the routes
-that detailed routing follows, which clean-4 lost 2.2 ns of before its eco rounds recovered it, and
-commit 1e153b7 lets the eco rounds take every driver of a design-rule miss, which the bank BIST
-address pins needed. No step repairs a clock pin's slew yet.
+- drc: one Metal5 density marker (M5Fil.h), 24.8% in one 800 um window over the lower banks and
+  the spine against 25%. Clean-4 passed the same rule with 25.2% there. The gds stage now puts its
+  own Metal5 squares between the routes inside the pad ring (commit 8d6eb08), which gives 36.6% to
+  43.7% in the windows over the banks and spine on clean-5's layout.
+- record: the four leaf buffers of the tree stage added four excepted endpoints to the recorded
+  11,778. The figures were recorded again from clean-5's database and committed with 8d6eb08.
 
-`.ci/run` passed on a clean clone of commit 4127439 with an empty HOME in 914 s.
+The project's own checks and the hand-off views all passed in the same run, the memory BIST
+simulation on the final netlist included. Against clean-4, the last functional setup repair on the
+final global routes left the extracted chip at -0.102 ns before the eco rounds instead of -2.088 ns,
+the bank BIST address slews and the strobe clock pin's slew are fixed at their causes, and setup
+ends at +0.015 ns (record clean-5). `signoff/pending` holds the routing row alone.
+
+`.ci/run` passed on a clean clone of commit b46420e with an empty HOME in 785 s.
 
 Release 1.0 is not made: it waits for a `make signoff` of one commit that closes every check but the
-routing `tool:` row, and `signoff run signoff/prairie_tbc.toml --release` on its result.
+routing `tool:` row, and `signoff run signoff/prairie_tbc.toml --release` on its result. Run clean-6
+of commit 8d6eb08 is that attempt.
 
 ## Building
 
