@@ -112,7 +112,8 @@ the sealed and filled GDS, a LEF abstract, Liberty models of the functional mode
 and fast corners, the scan-inserted netlist without and with supply pins, SPEF of each corner, the SDC
 of both modes as applied to the final netlist, the pin list, the chain description, the IR results of
 both workloads, and the shift simulation through every chain and the memory BIST run on the final
-netlist. The readout port has no arcs in the Liberty models, because its clock is generated inside
+netlist (records ir-acquisition-1, ir-shift-1, shift-sim-1 and bist-1 for run clean-5). The readout
+port has no arcs in the Liberty models, because its clock is generated inside
 the chip, so it is timed from the netlist, SPEF and SDC. *Prairie-TBC integration* gives the
 supplies, board clocks, pin timing of both modes, reset sequence and the scan and memory BIST
 procedures.
