@@ -102,3 +102,22 @@ read capture slack                         +1.188 ns         +1.033 ns
 insertion, skew                            3.070, 0.541 ns   2.968, 0.489 ns
 utilization, final                         61.0%             61.2%
 =========================================  ================  ================
+
+Trial: the fill of commit 8d6eb08 on this build
+-----------------------------------------------
+
+The clone of this run was moved to commit 8d6eb08 and ``make gds`` rebuilt the gds stage alone,
+whose inputs' hash had changed with ``flow/fill.py``; every earlier stage kept this run's database.
+The fill step took 18 minutes (4,161 of the kit's small Metal5 squares replaced, 70,523 squares of
+2 um and 221,876 of 1 um added). The whole sign-off then ran on that build, with the renewed
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 1485 s
+   PASS  drc          3 of 3 items passed, 2073 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN prairie_tbc-func (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check but the routing ``tool:`` row passed. This is a trial on a moved clone, not the clean run
+that the closure asks for; run clean-6 is that run of commit 8d6eb08.

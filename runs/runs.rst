@@ -56,6 +56,7 @@ clean-4    whole sign-off   0.151     0          0.052     0         0      2,00
 eco-6      slack, design    0.152     -          -         -         0      -             clean-4 + 1e153b7 trial
 cts-13     tree, trial      -4.859    -41.87     -2.806    -         -      1,991,878     b46420e
 clean-5    whole sign-off   0.015     0          0.050     0         1      2,009,236     b46420e, clean clone
+fill-1     whole sign-off   0.015     0          0.050     0         0      2,009,236     clean-5 + 8d6eb08 gds stage
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing

@@ -13,7 +13,7 @@ and the review of the plan in *Prairie-TBC design review*, all under `doc/`.
 
 ![layout](runs/layout.png)
 
-The picture is the sealed and filled GDS of run clean-4, drawn by `flow/snapshot.py`: the pad ring in
+The picture is the sealed and filled GDS of run clean-5 with the fill of commit 8d6eb08, drawn by `flow/snapshot.py`: the pad ring in
 grey, the eight banks (pale blue, navy outline) in two columns with the spine between them and a
 channel between the banks of each facing pair, the placed standard cells shaded green by density,
 the clock trunk in red from the `clk` pad along the south strip and up the spine, the bank and
@@ -73,7 +73,9 @@ and both IR cases clean. Two checks failed, and the routing row stays open with 
 - record: the four leaf buffers of the tree stage added four excepted endpoints to the recorded
   11,778. The figures were recorded again from clean-5's database and committed with 8d6eb08.
 
-The project's own checks and the hand-off views all passed in the same run, the memory BIST
+With the fill of commit 8d6eb08 rebuilt on clean-5's database, the whole sign-off gave SIGNOFF OPEN
+with 28 checks passed and only the routing row open (record clean-5, trial section). The project's
+own checks and the hand-off views all passed in clean-5, the memory BIST
 simulation on the final netlist included. Against clean-4, the last functional setup repair on the
 final global routes left the extracted chip at -0.102 ns before the eco rounds instead of -2.088 ns,
 the bank BIST address slews and the strobe clock pin's slew are fixed at their causes, and setup
