@@ -81,7 +81,7 @@ final global routes left the extracted chip at -0.102 ns before the eco rounds i
 the bank BIST address slews and the strobe clock pin's slew are fixed at their causes, and setup
 ends at +0.015 ns (record clean-5). `signoff/pending` holds the routing row alone.
 
-`.ci/run` passed on a clean clone of commit b46420e with an empty HOME in 785 s.
+`.ci/run` passed on a clean clone of commit a97889c with an empty HOME in 954 s (and of b46420e in 785 s).
 
 Release 1.0 is not made: it waits for a `make signoff` of one commit that closes every check but the
 routing `tool:` row, and `signoff run signoff/prairie_tbc.toml --release` on its result. Run clean-6
