@@ -57,6 +57,8 @@ eco-6      slack, design    0.152     -          -         -         0      -   
 cts-13     tree, trial      -4.859    -41.87     -2.806    -         -      1,991,878     b46420e
 clean-5    whole sign-off   0.015     0          0.050     0         1      2,009,236     b46420e, clean clone
 fill-1     whole sign-off   0.015     0          0.050     0         0      2,009,236     clean-5 + 8d6eb08 gds stage
+clean-6    eco (cut off)    -         -          -         -         -      -             8d6eb08, clean clone
+clean-7    whole sign-off   0.015     0          0.050     0         0      2,009,236     624f13f, clean clone
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -126,3 +128,7 @@ mode and corner (shift, fast).
 The eco-6 row is a third eco round with the design-rule fix of commit 1e153b7 on clean-4's eco
 database (record eco-6): its setup is the flow's final report, and the sign-off's electrical, slack
 and antenna checks alone were run (electrical and slack passed, 2 antenna violations).
+The clean-6 row is ``make signoff`` of commit 8d6eb08, cut off in its second eco round when its
+machine stopped; none of its results were kept. The clean-7 row is ``make signoff`` from an empty
+build folder on commit 624f13f, whose flow is 8d6eb08's (record clean-7): SIGNOFF OPEN with 28
+checks passed and the routing ``tool:`` row open, the run on which release 1.0 stands.

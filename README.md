@@ -21,11 +21,13 @@ capture clock branches in orange along the channels, and the clock taps as magen
 
 ## Targets and results
 
-The figures are those of run clean-5: `make signoff` on a clean clone of commit b46420e with an
-empty build folder (record clean-5). Sign-off figures are the `signoff` command's own, at the slow,
+The figures are those of run clean-7: `make signoff` on a clean clone of commit 624f13f with an
+empty build folder (record clean-7), on which release 1.0 stands. Where record clean-7 gives no
+figure of its own, the figure is clean-5's (commit b46420e, record clean-5), whose flow stages gave
+the same results as clean-7's at every stage that both records list. Sign-off figures are the `signoff` command's own, at the slow,
 typical and fast corners with 5% OCV, in both modes.
 
-| target | specification | measured in clean-5 | state |
+| target | specification | measured | state |
 |---|---|---|---|
 | setup, every mode and corner, extracted | slack not negative | +0.015 ns (functional, slow); shift mode +13.945 ns | met |
 | hold, every mode and corner | slack not negative | +0.066 ns (functional, fast), +0.050 ns (shift, fast) | met |
@@ -56,36 +58,23 @@ typical and fast corners with 5% OCV, in both modes.
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the ports' own TopMetal2 pins on the bond pads | open, `tool:` row |
 | static IR drop, acquisition workload | 1.6% at the workload's power | 0.42% VDD, 0.44% VSS (5.06 and 5.28 mV) at 67.6 mW | met |
 | static IR drop, shift workload | 1.6% at the workload's power | 0.21% VDD, 0.20% VSS at 56.0 mW | met |
-| DRC, density | no marker | one density marker, M5Fil.h: Metal5 covers 24.8% of one 800 um window over the banks against 25%; the kit's extra rules are not run on a design of this size, and 844 Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | open; fill fixed in commit 8d6eb08 |
+| DRC, density | no marker | none in clean-7 (clean-5 had one M5Fil.h window at 24.8%, fixed by the gds stage's Metal5 fill); the kit's extra rules are not run on a design of this size, and the Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | met |
 | LVS | clean | 24 of 24 items | met |
 | hand-off views | each read back by a tool | 21 views, every read-back check passes | met |
 
 ## Status
 
-The design is not signed off. Run clean-5 ended SIGNOFF FAIL with 26 checks passed: setup and hold
-met in both modes at every corner, electrical and clock slew clean at every corner, LVS, antennas
-and both IR cases clean. Two checks failed, and the routing row stays open with its `tool:` reason:
+The design is not signed off. Run clean-7, `make signoff` on a clean clone of commit 624f13f, ended
+SIGNOFF OPEN with 28 checks passed and only the routing row open: setup and hold met in both modes at
+every corner, electrical and clock slew clean, DRC, LVS, antennas and both IR cases clean, and the
+record of excepted endpoints matched. The routing row's `top_layer` item counts the ports' own
+TopMetal2 pins over the bond pads as 60 nets above Metal5. The routed database has no signal wire
+on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending` with a `tool:` reason, and
+the floorplan check's routing-layer line stands in for it. The project's own checks (shift IR case,
+shift and reset simulations, measurements, floorplan and clock checks) and every hand-off
+read-back check passed in the same run (record clean-7).
 
-- drc: one Metal5 density marker (M5Fil.h), 24.8% in one 800 um window over the lower banks and
-  the spine against 25%. Clean-4 passed the same rule with 25.2% there. The gds stage now puts its
-  own Metal5 squares between the routes inside the pad ring (commit 8d6eb08), which gives 36.6% to
-  43.7% in the windows over the banks and spine on clean-5's layout.
-- record: the four leaf buffers of the tree stage added four excepted endpoints to the recorded
-  11,778. The figures were recorded again from clean-5's database and committed with 8d6eb08.
-
-With the fill of commit 8d6eb08 rebuilt on clean-5's database, the whole sign-off gave SIGNOFF OPEN
-with 28 checks passed and only the routing row open (record clean-5, trial section). The project's
-own checks and the hand-off views all passed in clean-5, the memory BIST
-simulation on the final netlist included. Against clean-4, the last functional setup repair on the
-final global routes left the extracted chip at -0.102 ns before the eco rounds instead of -2.088 ns,
-the bank BIST address slews and the strobe clock pin's slew are fixed at their causes, and setup
-ends at +0.015 ns (record clean-5). `signoff/pending` holds the routing row alone.
-
-`.ci/run` passed on a clean clone of commit a97889c with an empty HOME in 954 s (and of b46420e in 785 s).
-
-Release 1.0 is not made: it waits for a `make signoff` of one commit that closes every check but the
-routing `tool:` row, and `signoff run signoff/prairie_tbc.toml --release` on its result. Run clean-6
-of commit 8d6eb08 is that attempt.
+`.ci/run` passed on a clean clone of commit 624f13f with an empty HOME in 835 s.
 
 ## Building
 
