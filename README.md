@@ -76,6 +76,26 @@ read-back check passed in the same run (record clean-7).
 
 `.ci/run` passed on a clean clone of commit 624f13f with an empty HOME in 835 s.
 
+## Release 1.0
+
+Release 1.0 is commit 624f13f and its run clean-7: `make signoff` on a clean clone with an empty
+build folder, then `signoff run signoff/prairie_tbc.toml --release` on that run's result. The two
+verdicts, as printed:
+
+```
+SIGNOFF OPEN prairie_tbc-func (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF FAIL prairie_tbc-func (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+```
+
+The release bars allow no open row, so the routing row that `make signoff` held open fails there.
+
+| open row | figure | cause |
+|---|---|---|
+| routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own 70 x 70 um pins on TopMetal2 over the bond pads are counted as signal routing; the routed database has no signal wire on TopMetal1 or TopMetal2, and the floorplan check's routing-layer line stands in |
+
+**The chip is not signed off.** Every other check of the sign-off, the project's own scripts and the
+hand-off read-back checks passed in run clean-7.
+
 ## Building
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6), Yosys with read_slang,
