@@ -5,7 +5,7 @@ Prairie-TBC design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Each finding below gives the failing case,
 its severity, the fix now in *Prairie-TBC specification* and the test or run
-that covers it, with its state in the closure run clean-5 (commit b46420e, ``make signoff`` from an
+that covers it, with its state in the closure run clean-7 (commit 624f13f, ``make signoff`` from an
 empty build folder), whose sign-off ran the bench, the model-based checks and every physical check.
 Bench runs are runs of the self-checking top-level testbench. Model tests run with
 ``python3 -m unittest model.test_model``.
@@ -23,7 +23,7 @@ Bench runs are runs of the self-checking top-level testbench. Model tests run wi
      - serious
      - Unwrap modulo. With P = 1023.5 and an advance of 1030.8 cycles, t + A passes P twice and one subtraction leaves bin 4,111, after which t climbs without bound. With A = 0.002 and r = −0.003 at t = 0.0005, the unsigned sum wraps to 65535.9995 and bins land 129 late for good. Loading A mod P instead breaks the residual, whose phase step is the fraction of the true advance.
      - Separate phase step F (for the residual) and time step D below N (for the loop). u = D + M·r is folded into [0, N) ahead of the loop, so t + u needs one correction. N is at least M.
-     - Model tests ``test_dr1_low_negative_residual_near_zero``, ``test_dr1_high_positive_residual``, ``test_dr1_advance_beyond_period``: pass. Bench ``test=unwrap`` on cases ``dr1_low``, ``dr1_high``, ``dr1_advance``: passes in clean-5's sign-off (17 of 17 bench items) and on its netlists (24 of 24 gate-level items).
+     - Model tests ``test_dr1_low_negative_residual_near_zero``, ``test_dr1_high_positive_residual``, ``test_dr1_advance_beyond_period``: pass. Bench ``test=unwrap`` on cases ``dr1_low``, ``dr1_high``, ``dr1_advance``: passes in clean-7's sign-off (17 of 17 bench items) and on its netlists (24 of 24 gate-level items).
    * - DR-2
      - serious
      - Pattern period not exact in 16.16. P = 511/66 (10GBASE-R reference, PRBS9) is 7.4e-6 cycles off. At 55 MS/s the error grows one bin every 13 µs, about six periods after 2^24 strobes, and nothing corrects it.
@@ -33,7 +33,7 @@ Bench runs are runs of the self-checking top-level testbench. Model tests run wi
      - serious
      - Scan groups as first listed held 1,330, 670, 670 and 1,010 flops, so two chains per group gave about 665, 505 and 335 flops against 5% balance. Δ = 1 ns typical is 1.56 ns at slow, so a g0 to g3 read-back needed 4.7 ns of hold padding.
      - Groups cut by flop count along the data flow, backward paths limited to Δ and 2Δ on quasi-static paths, cut redone from synthesized counts.
-     - Floorplan and scan check: chains of 615 to 636 flops, 3.4% apart, every chain inside its group, in clean-5, and the shift simulation through every chain passes on its final netlist. Shift-mode hold in clean-5's sign-off: met at every corner, worst +0.050 ns at the fast corner.
+     - Floorplan and scan check: chains of 615 to 636 flops, 3.4% apart, every chain inside its group, in clean-7, and the shift simulation through every chain passes on its final netlist. Shift-mode hold in clean-7's sign-off: met at every corner, worst +0.050 ns at the fast corner.
    * - DR-4
      - serious
      - Store mode changes. Arm during acquisition starts the clear while strobe n's write is due on edge 2n+3, so a cleared word is overwritten with old data. MBIST or readout started during clear or acquisition toggles A_BIST_EN beside a write. Holding the FIFO through the 512-cycle clear drops about 245 strobes and corrupts the residual.
@@ -48,7 +48,7 @@ Bench runs are runs of the self-checking top-level testbench. Model tests run wi
      - medium
      - SRAM input hold. A_DIN and A_ADDR hold is 0.9 to 1.4 ns at the slow corner, so about 600 bank input nets miss hold by 0.5 to 1.3 ns, while the plan budgeted setup (which is negative) instead.
      - A_BM tied high, SRAM clock pins about 0.4 ns early within the skew limit, and about 1 ns of hold delay per bank input budgeted in the channels.
-     - Sign-off hold in clean-5: met in both modes at every corner. The clock check on the extracted final database puts the bank pins 0.313 ns ahead of the mean group 0 register (clean-3: 0.084 ns, clean-4: 0.362 ns), with the read capture at +1.033 ns and skew over all sinks 0.489 ns. Every bank pin meets its slew limit at every corner in clean-5.
+     - Sign-off hold in clean-7: met in both modes at every corner. The clock check on the extracted final database puts the bank pins 0.313 ns ahead of the mean group 0 register (clean-3: 0.084 ns, clean-4: 0.362 ns), with the read capture at +1.033 ns and skew over all sinks 0.489 ns. Every bank pin meets its slew limit at every corner in clean-7.
    * - DR-7
      - medium
      - ``rst_n`` released during the first byte of a 48-bit read frame leaves 40 to 47 bits, which the SPI slave can decode as a write of the host's don't-care bits.
@@ -58,7 +58,7 @@ Bench runs are runs of the self-checking top-level testbench. Model tests run wi
      - medium
      - Output pads. 10 pF exceeds every output pad's Liberty load limit (0.66, 2.1 and 2.6 pF), and a 4 mA pad would use 1.6 ns of the readout's 1.75 ns mismatch budget.
      - All outputs on ``sg13g2_IOPadOut16mA``, outside pins listed under ``[[timing.macro_pin]]`` with the board-load reason.
-     - Readout port timing in clean-5: +0.197 ns at the slow corner. The electrical check passes at every corner in both modes.
+     - Readout port timing in clean-7: +0.197 ns at the slow corner. The electrical check passes at every corner in both modes.
    * - DR-9
      - medium
      - CORDIC precision. With 16-bit I'/Q' at integer scale, x is about 2,470 for a 1,500-count reference, so shifts of 12 and more give zero and iterations 12 to 15 only add their constants, and a 16-bit angle has no room for the constants past iteration 14.
@@ -78,7 +78,7 @@ Bench runs are runs of the self-checking top-level testbench. Model tests run wi
      - serious
      - Outline at RTL freeze. The synthesized logic is 39,617 cells, 0.70 mm² after scan and repair, against the plan's 22,200 cells and 0.53 mm². In the plan's 2,000 x 1,376 µm core the free area was 57% used, the fenced north strip 70%, the channel rows 96%, and global routing overflowed (run place-6): every vertical route must pass the bank block in the spine or a margin, and each 60 µm channel carries about 300 nets along its length.
      - Core 2,080 x 1,370 µm for 53% of the free area, channels of 100 µm, margins of 130 µm, die 2,880 x 2,170 µm. The placer spreads the logic over the whole core. Only the readout, beside the east pads, and each channel's own capture registers and bank drivers are fenced. Every region's rows are planned at 53% with 10 points allowed.
-     - Floorplan check and the measurement script in clean-5: 53.0% of the free area at placement (61.2% on the final database after the tree, repair, hold padding and diodes), rows of the strips, spine and margins 54.8% to 58.2% full and the channels' rows 36.1%; the check passes. Global routing in clean-5: no overflow.
+     - Floorplan check and the measurement script in clean-7: 53.0% of the free area at placement (61.2% on the final database after the tree, repair, hold padding and diodes), rows of the strips, spine and margins 54.8% to 58.2% full and the channels' rows 36.1%; the check passes. Global routing in clean-7: no overflow.
 
 The review also worked these through and found them sound: the
 read-modify-write schedule for the bin sequences A,A,A, A,B,A, A,idle,A,

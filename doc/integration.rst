@@ -507,12 +507,13 @@ shift simulation on the final netlist.
 Sign-off state
 ==============
 
-The chip is not signed off. The closure run clean-5, ``make signoff`` on a
-clean clone of commit b46420e, ended with SIGNOFF FAIL: 26 checks passed,
-setup and hold in both modes at every corner, slew and clock slew among
-them, and the drc (one Metal5 density window) and record checks failed, with
-the routing check open on a fault of the sign-off command. Every figure below
-comes from that run.
+The chip is not signed off. Release 1.0 is commit 624f13f and its run
+clean-7, ``make signoff`` on a clean clone, which ended with SIGNOFF OPEN:
+28 checks passed, setup and hold in both modes at every corner, slew, clock
+slew, DRC and LVS among them, with the routing check open on a fault of the
+sign-off command. ``signoff run --release`` on that result failed on the same
+routing row alone. The figures below were given by clean-5 (commit b46420e)
+and again by clean-7 wherever its records give them.
 
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and
@@ -555,11 +556,15 @@ routing and the antenna check see the banks through their LEF abstract.
      - scaled nominal extraction
    * - detailed routing, antennas
      - no violation
-     - clean-5
+     - clean-7
      - bank LEF abstract
+   * - DRC
+     - no marker; the kit's extra rules not run, Pad.fR markers where the bond pads meet their I/O cells not counted
+     - clean-7
+     - banks and pad cells as black boxes
    * - LVS
      - 24 of 24 items
-     - clean-5
+     - clean-7
      - banks and pad cells as black boxes
 
 Open items
@@ -573,10 +578,6 @@ Open items
      - figure
      - run
      - estimate
-   * - DRC
-     - one marker of M5Fil.h, Metal5 and its fill covering 24.8% of the 800 µm window centred at (1200, 800) µm against 25%, the gds stage's own Metal5 fill added since; extra rules not run, 844 Pad.fR markers where the bond pads meet their I/O cells not counted
-     - clean-5
-     - banks and pad cells as black boxes
    * - signal layers
      - the sign-off counts the pins of the ports on TopMetal2 over the bond pads as 60 nets above Metal5, while the routed database has 0 µm of wire on TopMetal1 and TopMetal2, so this miss is held as a fault of the sign-off tool
      - clean-5

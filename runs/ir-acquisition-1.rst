@@ -34,3 +34,7 @@ columns, where the distance to the core pads is greatest. The limit of 1.6% is t
 2% at 1.25 times the workload's power. Glitch power is left out, since the activity comes from a
 simulation without cell delays, and the pads' own current and IOVDD and IOVSS are not analysed.
 The figures rest on the typical corner alone and on the banks' LEF abstract, so they are estimates.
+
+Run clean-7 (commit 624f13f), the release run, gave the same figures in its hand-off views: power
+67.63 and 56.01 mW, drops of 0.42%/0.44% and 0.21%/0.20%, eight chains shifted as described, and
+MBIST_RESULT 0x00000003 with DONE 96.0 us after the command (record clean-7).

@@ -30,3 +30,7 @@ Shift toggles every flop, so combinational and pad power (the scan-out pads on `
 higher than in acquisition, while the clock network's share is lower at 25 MHz. The worst drop lies
 in the same area as the acquisition workload's, and is half of it. The same estimates apply as in
 record ir-acquisition-1.
+
+Run clean-7 (commit 624f13f), the release run, gave the same figures in its hand-off views: power
+67.63 and 56.01 mW, drops of 0.42%/0.44% and 0.21%/0.20%, eight chains shifted as described, and
+MBIST_RESULT 0x00000003 with DONE 96.0 us after the command (record clean-7).

@@ -24,3 +24,7 @@ through its ``strobe_sample`` pin, and the delay at which every bit comes back o
 All 5,017 scan flops lie on the eight chains, 615 to 636 flops long (3.4% apart). The simulation has
 no cell or wire delay, so shift timing is the sign-off's (shift hold +0.050 ns at the fast corner in
 the same run), not this run's.
+
+Run clean-7 (commit 624f13f), the release run, gave the same figures in its hand-off views: power
+67.63 and 56.01 mW, drops of 0.42%/0.44% and 0.21%/0.20%, eight chains shifted as described, and
+MBIST_RESULT 0x00000003 with DONE 96.0 us after the command (record clean-7).
