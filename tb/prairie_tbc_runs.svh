@@ -36,6 +36,26 @@
     end
   endtask
 
+  // records of `count` accepted strobes of a constant reference with time step `step`, the first at t = 0
+  task automatic expect_stepped_records(input int count, input logic [13:0] sample, input longint step,
+                                        input longint period_n, input longint scale, input int shift);
+    longint full;
+    longint t;
+    int bin;
+    full = period_n <<< 16;
+    for (int k = 0; k < RECORDS; k++)
+      case_records[k] = 64'd0;
+    t = 0;
+    for (int k = 0; k < count; k++) begin
+      if (k > 0)
+        t = t + step;
+      if (t >= full)
+        t = t - full;
+      bin = int'(((t * scale) >> shift) & 64'hFFF);
+      case_records[bin] = {case_records[bin][63:24] + 40'(signed'(sample)), case_records[bin][23:0] + 24'd1};
+    end
+  endtask
+
   // bit-exact front pipeline for generated strobes, whose CORDIC_ITERATIONS must follow the design's default
   localparam int CORDIC_ITERATIONS = 12;
 
@@ -106,6 +126,11 @@
   localparam logic [31:0] PHASE_SLIP_LIMIT = 32'h3000;
   localparam int PHASE_STROBES = 3000;
   localparam int PHASE_SPAN = 4000;
+
+  // reference of the restart check, chosen so that one step of I moves its phase by 41 units
+  localparam logic [11:0] RESTART_I = 12'd120;
+  localparam logic [11:0] RESTART_Q = -12'sd50;
+  localparam logic [31:0] RESTART_STROBES = 32'd400;
 
   // unwrap increments and slips of generated strobes, from their reference phases
   longint pattern_increment [0:PHASE_SPAN-1];
@@ -272,6 +297,47 @@
           note($sformatf("phase: the records are those of a restart at strobe %0d", candidate));
       end
     end
+
+    // A strobe that enters the I/Q correction in the cycle of the shadow load takes the new offsets and
+    // restarts the unwrap. Strobes every two core cycles meet that cycle at one of the two arm pin parities.
+    // The reference is constant and D is 0, so every accepted strobe lands in bin 0 and a wrong restart
+    // phase moves them all.
+    spi_write(ADDR_OFFSET_I, 32'd0);
+    spi_write(ADDR_OFFSET_Q, 32'd0);
+    spi_write(ADDR_COEF_A, 32'h4000);
+    spi_write(ADDR_COEF_B, 32'd0);
+    spi_write(ADDR_COEF_C, 32'h4000);
+    spi_write(ADDR_PERIOD_M, 32'd1);
+    spi_write(ADDR_PERIOD_N, 32'd1);
+    spi_write(ADDR_PHASE_STEP, 32'd0);
+    spi_write(ADDR_TIME_STEP, 32'd0);
+    spi_write(ADDR_BIN_SCALE, 32'h0001_0000);
+    spi_write(ADDR_BIN_SHIFT, 32'd16);
+    spi_write(ADDR_STROBE_TARGET, RESTART_STROBES);
+    source_word = {2'b10, LINE_SAMPLE, RESTART_I, RESTART_Q};
+    strobe_half_ns = period_ns;
+    start_strobes(2, -1, 0);
+    idle_cycles(100);
+    for (int parity = 0; parity < 2; parity++) begin
+      command(CMD_CLEAR_STATUS);
+      @(posedge clk);
+      #1;
+      while (core_cycles % 2 != longint'(parity)) begin
+        @(posedge clk);
+        #1;
+      end
+      arm = 1'b1;
+      idle_cycles(6);
+      arm = 1'b0;
+      wait_done_pin(strobe_time_ns(RESTART_STROBES, 0) + 20000.0, "phase restart on the shadow load");
+      expect_status(STATE_IDLE, 1'b1, STATUS_REFUSED, 32'd0, $sformatf("phase restart, arm at parity %0d", parity));
+      expect_register(ADDR_STROBE_ACCEPTED, RESTART_STROBES, "phase restart: STROBE_ACCEPTED");
+      readout_records($sformatf("phase restart, arm at parity %0d", parity));
+      expect_stepped_records(RESTART_STROBES, LINE_SAMPLE, 0, 1, 64'h1_0000, 16);
+      compare_records($sformatf("phase restart, arm at parity %0d", parity));
+    end
+    stop_strobes();
+    strobe_half_ns = STROBE_55_NS / 2.0;
   endtask
 
   // settings of the rearm run. The first acquisition has M = 1 and N = 65,535 with D five units short of the
@@ -562,6 +628,36 @@
     run_case("m66", 1'b1, 0);
     reset_chip();
     run_case("wide", 1'b0, 0);
+    reset_chip();
+    run_odd_scale();
+  endtask
+
+  // bin scaling with the low scale bits 0, 1 and 3 set, over times spread across a period of 16 units
+  localparam int ODD_SCALE_STROBES = 1500;
+  localparam longint ODD_SCALE_N = 16;
+  localparam longint ODD_SCALE_D = 32'h0001_2345;
+  localparam longint ODD_SCALE_K = 24'h00_000B;
+  localparam int ODD_SCALE_S = 12;
+
+  task automatic run_odd_scale();
+    spi_write(ADDR_STROBE_TARGET, ODD_SCALE_STROBES);
+    spi_write(ADDR_PERIOD_M, 32'd1);
+    spi_write(ADDR_PERIOD_N, 32'(ODD_SCALE_N));
+    spi_write(ADDR_PHASE_STEP, 32'd0);
+    spi_write(ADDR_TIME_STEP, 32'(ODD_SCALE_D));
+    spi_write(ADDR_BIN_SCALE, 32'(ODD_SCALE_K));
+    spi_write(ADDR_BIN_SHIFT, 32'(ODD_SCALE_S));
+    source_word = {2'b10, LINE_SAMPLE, LINE_I, LINE_Q};
+    arm_and_wait_acquire(1'b0, "odd scale");
+    start_strobes(2, ODD_SCALE_STROBES, 0);
+    wait_done_pin(strobe_time_ns(ODD_SCALE_STROBES, 0) + 20000.0, "odd scale");
+    wait_strobes_sent(20000.0);
+    idle_cycles(200);
+    expect_status(STATE_IDLE, 1'b1, 32'hF0, 32'd0, "odd scale after the acquisition");
+    expect_register(ADDR_STROBE_ACCEPTED, ODD_SCALE_STROBES, "odd scale: STROBE_ACCEPTED");
+    readout_records("odd scale");
+    expect_stepped_records(ODD_SCALE_STROBES, LINE_SAMPLE, ODD_SCALE_D, ODD_SCALE_N, ODD_SCALE_K, ODD_SCALE_S);
+    compare_records("odd scale");
   endtask
 
   // refused requests leave the state and the running acquisition alone

@@ -624,8 +624,10 @@ module prairie_tbc_tb;
       clk_half_ns = period_ns / 2.0;
     strobe_half_ns = STROBE_55_NS / 2.0;
     note($sformatf("run %s, core clock %0.3f ns", test_name, period_ns));
+    if (test_name == "phase")
+      watchdog_ns = 4_000_000.0;
     if (test_name == "unwrap")
-      watchdog_ns = 6_000_000.0;
+      watchdog_ns = 8_000_000.0;
     if (test_name == "rearm")
       watchdog_ns = 12_000_000.0;
     fork

@@ -520,6 +520,8 @@ module tbc_spi_registers_tb;
   int split_runs;
   int latest_answer;
   realtime longest_ack;
+  logic [31:0] setting_before;
+  logic [31:0] setting_written;
 
   initial begin
     void'($value$plusargs("break=%s", break_name));
@@ -817,6 +819,26 @@ module tbc_spi_registers_tb;
     check("cut_write_nothing", spi_writes, writes_before);
     spi_read(ADDR_SCRATCH, value);
     check("cut_write_nothing", value, 32'hAAAA_0001);
+
+    // A write crosses by its toggle, so each setting port keeps its old value for two core clock edges after
+    // edge 40 and has the new one by the fifth. Taking the held address and data earlier would sample them
+    // before the synchronizer has made them safe in the core domain.
+    for (int address = 0; address < 128; address++) begin
+      if (is_rw(7'(address)) && 7'(address) != ADDR_CONTROL) begin
+        setting_before = setting_port(7'(address));
+        setting_written = ~setting_before & rw_mask(7'(address));
+        fork
+          spi_write(7'(address), setting_written);
+          begin
+            wait_edge(40);
+            core_cycles(2);
+            check("write_held_until_crossed", setting_port(7'(address)), setting_before);
+            core_cycles(3);
+            check("write_taken_by_fifth_edge", setting_port(7'(address)), setting_written);
+          end
+        join
+      end
+    end
 
     // further edges after the 40th are ignored
     writes_before = spi_writes;
