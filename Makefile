@@ -203,14 +203,19 @@ $(GDS): $(BUILD)/gds/gds.hash
 	klayout -b -rd input=$(dir $@)metal_filled.gds -rd output=$@ -r flow/fill.py > $(dir $@)fill.log 2>&1
 	klayout -zz -rd input=$@ -rd output=runs/layout.png -r flow/snapshot.py
 
-# the landing checks: model and unit tests, the sign-off's source checks, the flow through placement
-# with its checks, the early sign-off run and the project's own checks on the placed design
+# the landing checks: model and unit tests, the sign-off's source checks of 1.0 and of the 1.1 copy,
+# the flow through placement with its checks, the early sign-off run and the project's own checks on
+# the placed design
 ci:
 	python3 -m unittest model.test_model
 	bash tests/unit/run_datapath.sh
 	bash tests/unit/run_store.sh
 	bash tests/unit/run_control.sh
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) eco1-source
+	cd $(ECO1)/source && python3 -m unittest model.test_model
+	cd $(ECO1)/source && bash tests/unit/run_datapath.sh && bash tests/unit/run_store.sh && bash tests/unit/run_control.sh
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
 	$(MAKE) ci-flow
 	$(MAKE) early
 	tests/listed.sh floorplan_check $(MAKE) floorplan-check
@@ -228,21 +233,44 @@ floorplan-check: $(PLACED)
 clock-check: $(CTS)
 	STAGE_DIR=$(BUILD)/cts/ INPUT=$(CTS) $(OPENROAD) -log $(BUILD)/cts/clock_check.log tests/clock_check.tcl
 
-# Everything from a clean checkout: the flow, the whole sign-off run, the shift workload's IR drop and the
-# project's own checks on the final database. Every step runs whatever the ones before it gave, and the
-# summary fails the target at the end if any step failed.
+# Everything from a clean checkout, for release 1.0 and then its ECO, release 1.1: the flows, both
+# whole sign-off runs, the shift workloads' IR drop, the project's own checks on both final databases
+# and both sets of hand-off views. Steps that do not depend on each other run side by side in pairs.
+# Every step runs whatever the ones before it gave, and the summary fails the target at the end if any
+# step failed.
 signoff:
-	rm -rf $(BUILD) build/signoff_logs build/signoff_summary.txt
+	rm -rf $(BUILD) $(ECO1) build/checks build/handoff build/handoff-1.1 build/signoff_logs build/signoff_summary.txt
 	tests/signoff_summary.sh run build $(MAKE) gds
-	tests/signoff_summary.sh run signoff signoff run signoff/$(DESIGN_TOP).toml
+	tests/signoff_summary.sh run signoff signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) \
+	  --out build/signoff/$(DESIGN_TOP)-func & \
+	  tests/signoff_summary.sh run eco1_build $(MAKE) eco1; \
+	  wait
+	tests/signoff_summary.sh run eco1_signoff signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(THREADS) \
+	  --out build/signoff/$(DESIGN_TOP)_eco1-func & \
+	  $(MAKE) -s own-checks; \
+	  wait
+	tests/signoff_summary.sh run eco1_ir_shift $(MAKE) eco1-ir-shift & \
+	  $(MAKE) -s eco1-own-checks; \
+	  wait
+	tests/signoff_summary.sh run handoff $(MAKE) handoff
+	tests/signoff_summary.sh run eco1_handoff $(MAKE) eco1-handoff
+	tests/signoff_summary.sh write
+
+.PHONY: own-checks eco1-own-checks
+own-checks:
 	tests/signoff_summary.sh run ir_shift $(MAKE) ir-shift
 	tests/signoff_summary.sh run shift_sim $(MAKE) shift-sim CHECK_DATABASE=$(FINAL)
 	tests/signoff_summary.sh run reset_sim $(MAKE) reset-sim
 	tests/signoff_summary.sh run measure $(MAKE) -k measure measure-clock CHECK_DATABASE=$(FINAL)
 	tests/signoff_summary.sh run floorplan_check $(MAKE) floorplan-check
 	tests/signoff_summary.sh run clock_check $(MAKE) clock-check
-	tests/signoff_summary.sh run handoff $(MAKE) handoff
-	tests/signoff_summary.sh write
+
+eco1-own-checks:
+	tests/signoff_summary.sh run eco1_shift_sim $(MAKE) eco1-shift-sim
+	tests/signoff_summary.sh run eco1_reset_sim $(MAKE) eco1-reset-sim
+	tests/signoff_summary.sh run eco1_bist_sim $(MAKE) eco1-bist-sim
+	tests/signoff_summary.sh run eco1_measure $(MAKE) -k eco1-measure eco1-clock-check
+	tests/signoff_summary.sh run eco1_floorplan_check $(MAKE) eco1-floorplan-check
 
 # power and IR drop of the scan shift workload, on the final database of the whole sign-off run
 ir-shift:
@@ -255,6 +283,8 @@ ir-shift:
 # tree that holds it, so it runs from a link in the work folder.
 HANDOFF ?= build/handoff
 SIGNOFF_OUT ?= build/signoff
+HANDOFF_NAME ?= $(DESIGN_TOP)
+HANDOFF_TESTS ?= tests
 HANDOFF_WORK := $(HANDOFF)/work
 
 .PHONY: handoff
@@ -276,8 +306,8 @@ handoff: $(BANK_LIBS)
 	DATABASE=$(HANDOFF_WORK)/final.odb $(OPENROAD) -log $(HANDOFF_WORK)/chains.log tests/handoff_chains.tcl
 	ln -s $(CURDIR)/tests/shift_sim $(HANDOFF_WORK)/shift_sim/tests/shift_sim
 	-$(HANDOFF_WORK)/shift_sim/tests/shift_sim/run.sh $(abspath $(HANDOFF_WORK))/final.odb
-	-tests/bist_sim/run.sh $(HANDOFF_WORK)/final.odb $(HANDOFF_WORK)/bist_sim
-	python3 tests/handoff_views.py $(HANDOFF) $(FINAL) $(GDS) $(SIGNOFF_OUT)
+	-$(HANDOFF_TESTS)/bist_sim/run.sh $(abspath $(HANDOFF_WORK))/final.odb $(abspath $(HANDOFF_WORK))/bist_sim
+	python3 tests/handoff_views.py $(HANDOFF) $(FINAL) $(GDS) $(SIGNOFF_OUT) $(HANDOFF_NAME)
 	DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) tests/handoff_check.sh $(HANDOFF)
 
 early: $(PLACED)
@@ -327,3 +357,174 @@ picture:
 	@mkdir -p build/checks
 	QT_QPA_PLATFORM=offscreen INPUT=$(CHECK_DATABASE) OUTPUT=build/checks/picture.png $(OPENROAD) -log build/checks/picture.log flow/picture.tcl
 	convert build/checks/picture.png -colors 64 PNG8:runs/placed.png
+
+# Release 1.1: an ECO on the 1.0 final database. The RTL and test change is a patch in eco/eco1 that
+# is applied to a copy of the sources, whose synthesis gives the netlist that the ECO must match.
+ECO1 := build/$(DESIGN_TOP)_eco1
+ECO1_DIR := $(CURDIR)/eco/eco1
+ECO1_SOURCE := $(ECO1)/source/applied
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RTL_FILES = $(addprefix $(ECO1)/source/,$(RTL_FILES))
+ECO1_SYNTH := $(ECO1)/synth/synth.v
+ECO1_PATCH_CELLS := $(ECO1)/patch/patch_cells.tcl
+ECO1_INSERTED := $(ECO1)/insert/inserted.odb
+ECO1_ROUTED := $(ECO1)/route/routed.odb
+ECO1_REPAIRED := $(ECO1)/repair/repaired.odb
+ECO1_ECO := $(ECO1)/eco/eco.odb
+ECO1_FINAL := $(ECO1)/final/final.odb
+ECO1_GDS := $(ECO1)/gds/$(DESIGN_TOP).gds
+export ECO1_DIR
+
+.PHONY: eco1 eco1-source eco1-synth
+eco1: $(ECO1_GDS)
+eco1-source: $(ECO1_SOURCE)
+eco1-synth: $(ECO1_SYNTH)
+
+ECO1_COPIED := $(sort $(shell find rtl tb model tests -type f)) design.json
+STAGE_INPUTS_eco1_source := $(ECO1_COPIED) $(ECO1_PATCHES)
+STAGE_INPUTS_eco1_synth = $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl $(FUNC_SDC) $(ABC_SCRIPT) $(BANK_LIBS)
+STAGE_INPUTS_eco1_patch := eco/eco1/patch.sv eco/eco1/patch_synth.tcl eco/eco1/patch_cells.py flow/platform.tcl $(FUNC_SDC) \
+  $(ABC_SCRIPT)
+STAGE_INPUTS_eco1_insert := $(FINAL) $(ECO1_SYNTH) $(ECO1_PATCH_CELLS) eco/eco1/insert.tcl eco/eco1/common.tcl flow/common.tcl \
+  flow/eco_common.tcl flow/rc.tcl flow/platform.tcl
+STAGE_INPUTS_eco1_route := $(ECO1_INSERTED) eco/eco1/route.tcl eco/eco1/common.tcl flow/common.tcl flow/eco_common.tcl flow/rc.tcl \
+  flow/platform.tcl
+STAGE_INPUTS_eco1_repair := $(ECO1_ROUTED) flow/eco_extract.tcl eco/eco1/repair.tcl eco/eco1/common.tcl flow/finish.tcl \
+  flow/common.tcl flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_eco1_eco := $(ECO1_REPAIRED) eco/eco1/route.tcl eco/eco1/common.tcl flow/common.tcl flow/eco_common.tcl flow/rc.tcl \
+  flow/platform.tcl
+STAGE_INPUTS_eco1_final := $(ECO1_ECO) flow/final.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_INPUTS_eco1_gds := $(ECO1_FINAL) flow/snapshot.py flow/fill.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
+
+$(ECO1)/synth/eco1_synth.hash: $(ECO1_SOURCE)
+$(ECO1)/insert/eco1_insert.hash: $(FINAL) $(ECO1_SYNTH) $(ECO1_PATCH_CELLS)
+$(ECO1)/route/eco1_route.hash: $(ECO1_INSERTED)
+$(ECO1)/repair/eco1_repair.hash: $(ECO1_ROUTED)
+$(ECO1)/eco/eco1_eco.hash: $(ECO1_REPAIRED)
+$(ECO1)/final/eco1_final.hash: $(ECO1_ECO)
+$(ECO1)/gds/eco1_gds.hash: $(ECO1_FINAL)
+
+$(ECO1)/%.hash: FORCE
+	@mkdir -p $(dir $@)
+	@{ echo "$(RTL_FILES) $(PLATFORM_DIR) $(THREADS)"; sha256sum $(STAGE_INPUTS_$(notdir $*)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SOURCE): $(ECO1)/eco1_source.hash
+	rm -rf $(ECO1)/source
+	mkdir -p $(ECO1)/source
+	cp -r --parents $(ECO1_COPIED) $(ECO1)/source
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1)/source -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(ECO1_SYNTH): $(ECO1)/synth/eco1_synth.hash
+	@mkdir -p $(dir $@)
+	RTL_FILES="$(ECO1_RTL_FILES)" STAGE_DIR=$(dir $@) $(YOSYS) -q -l $(dir $@)synth.log -c flow/synth.tcl
+	@cat $(dir $@)synth_cells.txt
+
+# the netlist change, synthesized on its own with the same cells and ABC script
+$(ECO1_PATCH_CELLS): $(ECO1)/patch/eco1_patch.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) PATCH_FILE=eco/eco1/patch.sv $(YOSYS) -q -l $(dir $@)patch.log -c eco/eco1/patch_synth.tcl
+	python3 eco/eco1/patch_cells.py $(dir $@)patch.json $@
+
+$(ECO1_INSERTED): $(ECO1)/insert/eco1_insert.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(FINAL) OUTPUT=$@ ECO1_SYNTH=$(ECO1_SYNTH) PATCH_CELLS=$(ECO1_PATCH_CELLS) $(OPENROAD) \
+	  -log $(dir $@)insert.log eco/eco1/insert.tcl
+
+$(ECO1_ROUTED): $(ECO1)/route/eco1_route.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(ECO1_INSERTED) OUTPUT=$@ SIGNATURES=$(ECO1)/insert/start_nets.txt NAME=route \
+	  $(ROUTE_OPENROAD) -log $(dir $@)route.log eco/eco1/route.tcl
+
+# repair on the extracted wires, one mode and corner in each session
+$(ECO1_REPAIRED): $(ECO1)/repair/eco1_repair.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(ECO1_ROUTED) OUTPUT=$(dir $@)named.odb $(OPENROAD) -log $(dir $@)eco_extract.log \
+	  flow/eco_extract.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)named.odb OUTPUT=$(dir $@)func_slow.odb MODE=func CORNER=slow \
+	  SIGNATURES=$(dir $@)named_nets.txt $(OPENROAD) \
+	  -log $(dir $@)func_slow.log eco/eco1/repair.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)func_slow.odb OUTPUT=$(dir $@)func_fast.odb MODE=func CORNER=fast $(OPENROAD) \
+	  -log $(dir $@)func_fast.log eco/eco1/repair.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)func_fast.odb OUTPUT=$(dir $@)shift_slow.odb MODE=shift CORNER=slow $(OPENROAD) \
+	  -log $(dir $@)shift_slow.log eco/eco1/repair.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)shift_slow.odb OUTPUT=$@ MODE=shift CORNER=fast $(OPENROAD) \
+	  -log $(dir $@)shift_fast.log eco/eco1/repair.tcl
+
+$(ECO1_ECO): $(ECO1)/eco/eco1_eco.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(ECO1_REPAIRED) OUTPUT=$@ SIGNATURES=$(ECO1)/repair/named_nets.txt NAME=eco \
+	  $(ROUTE_OPENROAD) -log $(dir $@)route.log eco/eco1/route.tcl
+
+# final database, DEF and netlist, and each mode's timing with one corner in each session
+$(ECO1_FINAL): $(ECO1)/final/eco1_final.hash
+	@mkdir -p $(dir $@)
+	STAGE_DIR=$(dir $@) INPUT=$(ECO1_ECO) OUTPUT=$@ SDC=$(FUNC_SDC) MODE=func CORNER=slow $(OPENROAD) \
+	  -log $(dir $@)final_func_slow.log flow/final.tcl
+	for session in func:fast shift:slow shift:fast; do \
+	  mode=$${session%:*}; corner=$${session#*:}; sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  STAGE_DIR=$(dir $@) INPUT=$(ECO1_ECO) SDC=$$sdc MODE=$$mode CORNER=$$corner $(OPENROAD) \
+	    -log $(dir $@)final_$${mode}_$$corner.log flow/final.tcl || exit 1; \
+	done
+
+# the same stream-out, seal ring and fill as the 1.0 GDS
+$(ECO1_GDS): $(ECO1)/gds/eco1_gds.hash
+	@mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(dir $@)sg13g2.lyt --reference-dir $(CURDIR)/$(dir $@) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+	  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(PLATFORM_DIR)/lef/$(BANK).lef
+	GDS_ALLOW_EMPTY='$(BANK_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO1_FINAL:.odb=.def) \
+	  -rd tech_file=$(dir $@)sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file= -rd out_file=$(dir $@)streamed.gds \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(PLATFORM_DIR)/gds/$(BANK).gds" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)stream.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) -rd input=$(dir $@)streamed.gds -rd output=$(dir $@)sealed.gds \
+	  > $(dir $@)sealring.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd output_file=$(dir $@)metal_filled.gds -rd no_activ $(dir $@)sealed.gds > $(dir $@)filler.log 2>&1
+	klayout -b -rd input=$(dir $@)metal_filled.gds -rd output=$@ -r flow/fill.py > $(dir $@)fill.log 2>&1
+	klayout -zz -rd input=$@ -rd output=runs/layout-1.1.png -r flow/snapshot.py
+
+# The project's own checks on the 1.1 final database, from the patched copy where a script reads the
+# register map. The clock and floorplan checks run on the final database, whose clock the ECO changed.
+ECO1_CHECKS := $(ECO1)/checks
+
+.PHONY: eco1-ir-shift eco1-chains eco1-shift-sim eco1-reset-sim eco1-bist-sim eco1-measure eco1-clock-check \
+  eco1-floorplan-check eco1-handoff
+eco1-ir-shift:
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml -D variant=shift --only power,ir -v -j $(THREADS) \
+	  --out build/signoff/$(DESIGN_TOP)_eco1-shift
+
+eco1-chains:
+	@mkdir -p $(ECO1_CHECKS)
+	DATABASE=$(ECO1_FINAL) $(OPENROAD) -log $(ECO1_CHECKS)/chains.log tests/chains.tcl
+
+eco1-shift-sim: eco1-chains
+	$(ECO1)/source/tests/shift_sim/run.sh $(abspath $(ECO1_FINAL))
+
+eco1-reset-sim:
+	$(ECO1)/source/tests/reset_sim.sh
+
+eco1-bist-sim:
+	$(ECO1)/source/tests/bist_sim/run.sh $(abspath $(ECO1_FINAL)) $(abspath $(ECO1_CHECKS))/bist_sim
+
+eco1-measure: eco1-chains
+	DATABASE=$(ECO1_FINAL) $(OPENROAD) -log $(ECO1_CHECKS)/measure.log tests/measure.tcl
+
+eco1-clock-check: $(BANK_LIBS)
+	@mkdir -p $(ECO1_CHECKS)
+	STAGE_DIR=$(ECO1_CHECKS)/ INPUT=$(ECO1_FINAL) SPEF=$(ECO1)/final/$(DESIGN_TOP)_slow.spef $(OPENROAD) \
+	  -log $(ECO1_CHECKS)/clock_check.log tests/clock_check.tcl
+
+eco1-floorplan-check:
+	@mkdir -p $(ECO1_CHECKS)
+	STAGE_DIR=$(ECO1_CHECKS)/ INPUT=$(ECO1_FINAL) UNITS=$(CURDIR)/$(ECO1)/synth/units.txt $(OPENROAD) \
+	  -log $(ECO1_CHECKS)/floorplan_check.log tests/floorplan_check.tcl
+
+# hand-off views of 1.1 in a folder of their own
+eco1-handoff:
+	$(MAKE) handoff FINAL=$(ECO1_FINAL) GDS=$(ECO1_GDS) HANDOFF=build/handoff-1.1 HANDOFF_NAME=$(DESIGN_TOP)_eco1 \
+	  HANDOFF_TESTS=$(ECO1)/source/tests

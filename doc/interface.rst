@@ -187,22 +187,22 @@ at their largest value and then hold it.
      - ID
      - RO
      - 0x54424301
-     - [31:0] identifier
+     - [31:0] identifier. Release 1.1 reads 0x54424302.
    * - 0x01
      - COMMAND
      - WO
      - 
-     - [0] ARM, [1] READOUT, [2] MBIST, [3] SNAPSHOT, [4] CLEAR_STATUS. Writing 1 acts, writing 0 does nothing. Reads 0.
+     - [0] ARM, [1] READOUT, [2] MBIST, [3] SNAPSHOT, [4] CLEAR_STATUS, [5] MOMENTS_ACK (1.1). Writing 1 acts, writing 0 does nothing. Reads 0.
    * - 0x02
      - CONTROL
      - RW
      - 0
-     - [0] SOFT_RESET
+     - [0] SOFT_RESET, [1] AUTO_SNAPSHOT (1.1)
    * - 0x03
      - STATUS
      - RO
      - 0
-     - [2:0] STATE, [3] DONE, [4] REFUSED, [5] SLIP, [6] SATURATED, [7] FIFO_OVERFLOW
+     - [2:0] STATE, [3] DONE, [4] REFUSED, [5] SLIP, [6] SATURATED, [7] FIFO_OVERFLOW, [8] MOMENTS_READY (1.1)
    * - 0x04
      - STROBE_TARGET
      - RW
@@ -363,6 +363,33 @@ shadowed and acts at once. A window of 0 accumulates nothing. The snapshot
 registers change only at a snapshot, so the host reads LO and HI in two
 frames without tearing as long as it takes no snapshot in between.
 
+Automatic moment snapshots (release 1.1)
+----------------------------------------
+
+Release 1.1 closes each window without the host. A snapshot is taken in
+every ``clk`` cycle in which CONTROL.AUTO_SNAPSHOT is 1, MOMENT_WINDOW is
+above 0, the count is at or above MOMENT_WINDOW and STATUS.MOMENTS_READY is
+0, each as its register holds it in that cycle. The decision is registered
+one cycle ahead from the values that the registers will take, so the
+snapshot lands in the first such cycle. At 55 MS/s the strobe that fills a
+window is the last one of its snapshot, and the next strobe is the first of
+the new window.
+
+Every snapshot, manual or automatic, sets MOMENTS_READY at the clock edge
+that ends its cycle. MOMENTS_ACK clears it in the cycle after the COMMAND
+write reaches the core, and ``rst_n`` and the soft reset clear it too.
+CLEAR_STATUS leaves it alone. While MOMENTS_READY is 1 the snapshot
+registers keep the unread result, and a window that fills stops
+accumulating, as in 1.0, until the acknowledge. Strobes between the full
+window and the next snapshot are not accumulated. If the window is full when
+the acknowledge clears the flag, the next snapshot follows in the next
+cycle, so the host can see MOMENTS_READY at 1 again at once with a new
+result. A window that filled before AUTO_SNAPSHOT was set, or that was
+lowered below the count, is taken as soon as the other conditions hold.
+
+A manual SNAPSHOT acts as in 1.0 whatever AUTO_SNAPSHOT holds. With
+AUTO_SNAPSHOT at 0 the moments behave as in 1.0, apart from MOMENTS_READY.
+
 Shadowing at arm
 ================
 
@@ -489,7 +516,17 @@ Requests that meet
    * - moment snapshot and a strobe in the same cycle
      - The strobe goes into the new window.
    * - MOMENT_WINDOW written below the current count
-     - Accumulation stops until the next snapshot.
+     - Accumulation stops until the next snapshot. In 1.1 with AUTO_SNAPSHOT at 1 and MOMENTS_READY at 0 that snapshot is taken in the cycle after the register changes.
+   * - manual and automatic snapshot in the same cycle (1.1)
+     - One snapshot. MOMENTS_READY is set.
+   * - snapshot and MOMENTS_ACK in the same cycle (1.1)
+     - The snapshot wins and MOMENTS_READY reads 1, since its result has not been read. A COMMAND write with SNAPSHOT and MOMENTS_ACK both set clears the flag before the snapshot reaches the moments, so it also ends with MOMENTS_READY at 1.
+   * - window filling and a write to MOMENT_WINDOW in the same cycle (1.1)
+     - The automatic snapshot is decided on the value written. A window raised above the new count keeps accumulating, and one at or below it is taken at once.
+   * - window filling and a write to AUTO_SNAPSHOT in the same cycle (1.1)
+     - The value written decides. Writing 1 takes the snapshot in the next cycle, and writing 0 leaves the window full and stopped.
+   * - snapshot in the cycle in which SOFT_RESET becomes 1 (1.1)
+     - The soft reset wins. The snapshot registers, MOMENT_COUNT and SUM_* and MOMENTS_READY read 0.
    * - SPI write frame cut short, or ``spi_cs_n`` high before edge 40
      - Nothing is written.
    * - SPI read frame cut short

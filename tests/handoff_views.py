@@ -12,7 +12,7 @@ database = Path(sys.argv[2])
 gds = Path(sys.argv[3])
 signoff_out = Path(sys.argv[4])
 work = handoff / "work"
-design = "prairie_tbc"
+design = sys.argv[5] if len(sys.argv) > 5 else "prairie_tbc"
 
 
 def sha256(path):

@@ -45,21 +45,22 @@ signoff_step() {
 
 # The shift case is run with --only, so a clean run ends PARTIAL, and its open items show as OPEN lines.
 shift_step() {
-  found=$(verdict ir_shift)
-  figures=$(grep '^figures:' "$logs/ir_shift.log" 2>/dev/null | tail -1 | grep -o -E '(ir_drop_pct|ir_drop_mv|power_mw)=[^ ]+' | paste -s -d ' ' -)
+  name=$1
+  found=$(verdict "$name")
+  figures=$(grep '^figures:' "$logs/$name.log" 2>/dev/null | tail -1 | grep -o -E '(ir_drop_pct|ir_drop_mv|power_mw)=[^ ]+' | paste -s -d ' ' -)
   case $found in
     "SIGNOFF PARTIAL "*)
-      if grep -q -E '^OPEN +(power|ir) ' "$logs/ir_shift.log"; then
-        line ir_shift OPEN "$(lines ir_shift '^ +(fail|error) ')"
+      if grep -q -E '^OPEN +(power|ir) ' "$logs/$name.log"; then
+        line "$name" OPEN "$(lines "$name" '^ +(fail|error) ')"
       elif echo "$figures" | grep -q ir_drop_pct; then
-        line ir_shift PASS "$figures"
+        line "$name" PASS "$figures"
       else
-        line ir_shift FAIL "no ir_drop_pct figure in $logs/ir_shift.log"
+        line "$name" FAIL "no ir_drop_pct figure in $logs/$name.log"
       fi ;;
-    "") line ir_shift FAIL "no SIGNOFF line in $logs/ir_shift.log" ;;
+    "") line "$name" FAIL "no SIGNOFF line in $logs/$name.log" ;;
     *)
-      reason=$(lines ir_shift '^ +(fail|error) ')
-      line ir_shift FAIL "${reason:-${found#SIGNOFF }}" ;;
+      reason=$(lines "$name" '^ +(fail|error) ')
+      line "$name" FAIL "${reason:-${found#SIGNOFF }}" ;;
   esac
 }
 
@@ -91,13 +92,22 @@ own_step() {
 
 own_step build
 signoff_step signoff
-shift_step
+shift_step ir_shift
 own_step shift_sim '^shift simulation:'
 own_step reset_sim '^reset simulation:'
 own_step measure '^(utilization|chains):|^insertion '
 own_step floorplan_check '^chains:|^floorplan check'
 own_step clock_check '^insertion '
 own_step handoff '^handoff checks:'
+own_step eco1_build
+signoff_step eco1_signoff
+shift_step eco1_ir_shift
+own_step eco1_shift_sim '^shift simulation:'
+own_step eco1_reset_sim '^reset simulation:'
+own_step eco1_bist_sim '^memory BIST:'
+own_step eco1_measure '^(utilization|chains):|^insertion '
+own_step eco1_floorplan_check '^chains:|^floorplan check'
+own_step eco1_handoff '^handoff checks:'
 
 cat "$summary"
 exit $failed

@@ -1,0 +1,133 @@
+# A new cell takes the nearest run of fill cells in a row that is wide enough for it, and the fill
+# cells under it are taken out. No other cell moves, and the sites left over are filled again after
+# routing.
+proc legalize_new_cells {added} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [$row getOrient]
+  }
+  set fill [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend fill $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+  }
+  dict for {y cells} $fill {
+    dict set fill $y [lsort -integer -index 0 $cells]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  set removed 0
+  foreach inst $added {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] target_x target_y
+    set best {}
+    set best_cost inf
+    foreach y [lsort -command [list nearer $target_y] $row_ys] {
+      if {abs($y - $target_y) >= $best_cost} break
+      if {![dict exists $fill $y]} continue
+      set run_start ""
+      foreach cell [concat [dict get $fill $y] {{-1 -1 {}}}] {
+        lassign $cell left right
+        if {$run_start ne "" && $left == $run_end} {
+          set run_end $right
+          continue
+        }
+        if {$run_start ne "" && $run_end - $run_start >= $width} {
+          set x [expr {min(max($target_x - $width / 2, $run_start), $run_end - $width)}]
+          set x [expr {$run_start + (($x - $run_start) / $site) * $site}]
+          set cost [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x $y]
+          }
+        }
+        set run_start $left
+        set run_end $right
+      }
+    }
+    if {$best eq {}} {
+      error "no room for [$inst getName]"
+    }
+    lassign $best x y
+    set kept {}
+    foreach cell [dict get $fill $y] {
+      lassign $cell left right name
+      if {$right > $x && $left < $x + $width} {
+        odb::dbInst_destroy [$block findInst $name]
+        incr removed
+      } else {
+        lappend kept $cell
+      }
+    }
+    dict set fill $y $kept
+    $inst setOrient [dict get $rows $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "fill cells taken out: $removed"
+  check_placement -verbose
+}
+
+proc nearer {target a b} {
+  return [expr {abs($a - $target) - abs($b - $target)}]
+}
+
+# cells held by name, since fill among them may be taken out meanwhile
+proc hold_placed_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus FIRM
+    lappend held [$inst getName]
+  }
+  return $held
+}
+
+proc release_cells {held} {
+  set block [ord::get_db_block]
+  foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Routing of the nets whose cells changed since the signatures were written, then diodes where the
+# router left antenna violations, then fill in the sites left free.
+proc route_changed_nets {signatures name} {
+  global stage_dir
+  route_layers
+  global_route -start_incremental
+  unroute_changed_nets $signatures
+  global_route -end_incremental -congestion_report_file $stage_dir/${name}_congestion.rpt
+
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $stage_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 1} {$round <= 5} {incr round} {
+    set violations [check_antennas -report_file $stage_dir/${name}_antenna_$round.rpt]
+    puts "antenna violations before repair round $round: $violations"
+    if {$violations == 0} break
+
+    # Diodes cannot be legalized among fill cells (DPL-0036), so the fill goes for this case, and
+    # every other cell is held in place.
+    if {$round == 1} {
+      remove_fillers
+      set held [hold_placed_cells]
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {10 * $round}]
+    detailed_route -output_drc $stage_dir/${name}_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  }
+  puts "antenna violations after routing: [check_antennas -report_file $stage_dir/${name}_antenna.rpt]"
+
+  if {[info exists held]} {
+    release_cells $held
+  }
+  filler_placement -prefix ECO1_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+}

@@ -1,0 +1,309 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(ECO1_DIR)/common.tcl
+source $::env(PATCH_CELLS)
+read_physical_views
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# nets and cells of 1.0, for the router and the frozen check
+write_net_signatures $stage_dir/start_nets.txt
+
+# registers by their RTL name, from instance names such as u_core.u_moments.accept$_DFF_PN0_
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Z0-9_]+$} [string map {\\ ""} [$inst getName]] -> register]} {
+    dict set registers $register $inst
+  }
+}
+puts "registers: [dict size $registers]"
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "no register $name"
+  }
+  return [dict get $registers $name]
+}
+
+proc pin_net {name pin} {
+  set net [[[register $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$name/$pin has no net"
+  }
+  return $net
+}
+
+proc iterm_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[[$iterm getInst] getBBox] getBox] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# combinational cells without a load, before the change
+proc unloaded_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "INPUT"} {
+          incr loaded
+        }
+      }
+      incr loaded [llength [$net getBTerms]]
+    }
+    if {$outputs > 0 && $loaded == 0} {
+      lappend gates [$inst getName]
+    }
+  }
+  return $gates
+}
+set dead_before [unloaded_gates]
+
+# taps on 1.0 nets: register outputs, and next states that the 1.0 logic already forms
+set taps [dict create \
+  write_sync [pin_net u_core.u_registers.u_wr_sync.q Q] \
+  write_seen [pin_net u_core.u_registers.wr_seen Q] \
+  write_data_1 [pin_net {u_core.u_spi.wr_data[1]} Q] \
+  write_data_5 [pin_net {u_core.u_spi.wr_data[5]} Q] \
+  read_stage [pin_net u_core.u_registers.read_stage Q] \
+  valid_operand [pin_net u_core.u_moments.valid_operand Q] \
+  snapshot_product [pin_net u_core.u_moments.snapshot_product Q] \
+  read_data_0_old [pin_net {u_core.u_registers.rd_data[0]} D] \
+  read_data_1_old [pin_net {u_core.u_registers.rd_data[1]} D] \
+  read_data_8_old [pin_net {u_core.u_registers.rd_data[8]} D] \
+  accept_old [pin_net u_core.u_moments.accept D]]
+for {set bit 0} {$bit < 7} {incr bit} {
+  dict set taps "write_address\[$bit\]" [pin_net "u_core.u_spi.wr_addr\[$bit\]" Q]
+}
+for {set bit 0} {$bit < 24} {incr bit} {
+  dict set taps "count_following\[$bit\]" [pin_net "u_core.u_moments.count_accumulator\[$bit\]" D]
+  dict set taps "window_next\[$bit\]" [pin_net "u_core.u_registers.moment_window\[$bit\]" D]
+}
+
+# A tap on a net that keeps its 1.0 loads goes through a buffer beside the net's driver, so that the
+# 1.0 paths see one more pin and no new wire. Without it the read address taps took 0.030 ns from the
+# read multiplexer's worst path, which then missed setup by 0.015 ns (run eco1-1).
+set tap_buffers {}
+foreach name [lsort [dict keys $taps]] {
+  if {[string match *_old $name] || $name eq "snapshot_product"} continue
+  set net [dict get $taps $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "tap $name has no driver"
+  }
+  set index [llength $tap_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco1_tap$index]
+  lappend tap_buffers $buffer
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block eco1_tap${index}_net]
+  [$buffer findITerm X] connect $output
+  dict set taps $name $output
+  set tap_place([$buffer getName]) [iterm_point $driver]
+}
+puts "tap buffers: [llength $tap_buffers]"
+
+# The snapshot register's loads move to the new enable, all but the scan path.
+set snapshot_register [register u_core.u_moments.snapshot_product]
+set inverted [$snapshot_register findITerm Q_N]
+if {$inverted ne "NULL" && [$inverted getNet] ne "NULL"} {
+  error "the snapshot register's inverted output has loads"
+}
+
+# new registers, named as the 1.1 synthesis names them, beside the 1.0 register of the same block
+set synthesized [read [open $::env(ECO1_SYNTH)]]
+set new_registers {
+  u_core.u_registers.auto_snapshot u_core.u_registers.soft_reset auto_snapshot
+  u_core.u_registers.moments_ack u_core.u_registers.snapshot moments_ack
+  u_core.u_moments.ready u_core.u_moments.snapshot_product moments_ready
+  u_core.u_moments.auto_take u_core.u_moments.snapshot_product auto_take
+}
+set added {}
+set register_places {}
+foreach {name neighbour port} $new_registers {
+  set pattern "sg13g2_\\w+ \\\\([string map {. \\.} $name]\\\$_\[A-Z0-9_\]+)\\s+\\("
+  if {![regexp $pattern $synthesized -> inst_name]} {
+    error "the 1.1 netlist has no register $name"
+  }
+  set beside [register $neighbour]
+  set inst [odb::dbInst_create $block [$beside getMaster] $inst_name]
+  lappend added $inst
+  foreach pin {CLK RESET_B SCE} {
+    [$inst findITerm $pin] connect [[$beside findITerm $pin] getNet]
+  }
+
+  # scan path: the new register goes ahead of its neighbour in the same chain
+  set scan_net [[$beside findITerm SCD] getNet]
+  [$beside findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $scan_net
+  set output [odb::dbNet_create $block eco1_$port]
+  [$inst findITerm Q] connect $output
+  [$beside findITerm SCD] connect $output
+  dict set taps $port $output
+  set next [odb::dbNet_create $block eco1_${port}_next]
+  [$inst findITerm D] connect $next
+  dict set taps ${port}_next $next
+  dict set registers $name $inst
+  lappend register_places $inst $beside
+  puts "register $inst_name ([[$beside getMaster] getName]) ahead of $neighbour in its chain"
+}
+
+# The read multiplexer's worst path starts at read_address with 0.015 ns to spare, and a tap on those
+# registers' outputs, even through a buffer, took 0.029 ns from it (run eco1-2). The decode reads copies
+# of the registers instead, loaded from the same next-state nets and placed beside them.
+for {set bit 0} {$bit < 7} {incr bit} {
+  set original [register "u_core.u_registers.read_address\[$bit\]"]
+  set inst [odb::dbInst_create $block [$original getMaster] eco1_read_address_$bit]
+  lappend added $inst
+  foreach pin {CLK RESET_B SCE D} {
+    [$inst findITerm $pin] connect [[$original findITerm $pin] getNet]
+  }
+  set scan_net [[$original findITerm SCD] getNet]
+  [$original findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $scan_net
+  set output [odb::dbNet_create $block eco1_read_address_$bit]
+  [$inst findITerm Q] connect $output
+  [$original findITerm SCD] connect $output
+  dict set taps "read_address\[$bit\]" $output
+  lappend register_places $inst $original
+}
+puts "read address copies: 7"
+
+# changed next states: the register keeps its cell and place, and its D pin moves to the patch
+foreach {name port} {u_core.u_registers.rd_data[0] read_data_0 u_core.u_registers.rd_data[1] read_data_1
+  u_core.u_registers.rd_data[8] read_data_8 u_core.u_moments.accept accept} {
+  set pin [[register $name] findITerm D]
+  $pin disconnect
+  set net [odb::dbNet_create $block eco1_$port]
+  $pin connect $net
+  dict set taps $port $net
+}
+
+set take [odb::dbNet_create $block eco1_take]
+set moved 0
+foreach iterm [[dict get $taps snapshot_product] getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SCD"} continue
+  $iterm disconnect
+  $iterm connect $take
+  incr moved
+}
+dict set taps take $take
+puts "loads moved from the snapshot register to the new enable: $moved"
+
+# patch cells and their inner nets
+foreach port $patch_ports {
+  lassign $port name direction bit
+  if {![dict exists $taps $name]} {
+    error "patch port $name has no net"
+  }
+  set nets($bit) [dict get $taps $name]
+}
+set patch_insts {}
+foreach cell $patch_cells {
+  lassign $cell name master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  # brackets are escaped, as in the names that the 1.0 netlist gave the database
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} eco1_$name]]
+  lappend added $inst
+  lappend patch_insts $inst
+  foreach {pin bit} $pins {
+    if {![info exists nets($bit)]} {
+      set nets($bit) [odb::dbNet_create $block eco1_n$bit]
+    }
+    [$inst findITerm $pin] connect $nets($bit)
+  }
+}
+puts "patch cells: [llength $patch_insts]"
+
+# 1.0 gates that the change left without a load
+set removed {}
+foreach name [unloaded_gates] {
+  if {$name in $dead_before} continue
+  set inst [$block findInst $name]
+  if {[string match eco1_* $name]} {
+    error "patch cell $name has no load"
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+set file [open $stage_dir/removed.txt w]
+puts $file [join $removed \n]
+close $file
+puts "1.0 gates removed as dead: [llength $removed]"
+foreach net [$block getNets] {
+  if {[string match eco1_* [$net getName]] && [llength [$net getITerms]] == 0} {
+    error "net [$net getName] is left unconnected"
+  }
+}
+
+# Placement. A new register stands beside its neighbour, whose clock leaf it shares. A patch cell
+# goes to the mean place of the pins on its nets, found by relaxation from the 1.0 pins.
+foreach {inst beside} $register_places {
+  set place([$inst getName]) [$beside getLocation]
+}
+foreach inst $patch_insts {
+  set place([$inst getName]) {}
+}
+foreach inst $tap_buffers {
+  set place([$inst getName]) $tap_place([$inst getName])
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $patch_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        set other_name [$other_inst getName]
+        if {[info exists place($other_name)]} {
+          if {$place($other_name) eq {}} continue
+          lassign $place($other_name) x y
+        } else {
+          lassign [iterm_point $other] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set place([$inst getName]) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+  }
+}
+
+set added [concat $added $tap_buffers]
+foreach inst $added {
+  lassign $place([$inst getName]) x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+legalize_new_cells $added
+set file [open $stage_dir/added.txt w]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $file [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+close $file
+puts "cells added: [llength $added]"
+write_db $::env(OUTPUT)

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(ECO1_DIR)/common.tcl
+set stage_dir $::env(STAGE_DIR)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set name ${mode}_$corner
+
+# one mode and one corner, since with both corners loaded the generated clocks take the wrong latency
+define_corners $corner
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
+set_dont_use $dont_use_cells
+read_spef $stage_dir/eco_routed_$corner.spef
+set block [ord::get_db_block]
+if {[info exists ::env(SIGNATURES)]} {
+  write_net_signatures $::env(SIGNATURES)
+}
+
+proc report_slack {label} {
+  global stage_dir name
+  set line [format "%s %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $name $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  puts $line
+  set file [open $stage_dir/${name}_slack.txt a]
+  puts $file $line
+  close $file
+}
+file delete $stage_dir/${name}_slack.txt
+report_slack before
+report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${name}_setup_before.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${name}_hold_before.txt
+
+# Setup: only the ECO's own cells are sized up, since no 1.0 cell may change.
+set sized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [lindex [get_cells -of_objects $pin] 0]
+      if {![string match eco1_* [get_full_name $inst]]} continue
+      set larger [larger_cell [get_name [get_property $inst liberty_cell]]]
+      if {$larger eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+      puts "[get_full_name $inst] to $larger, path slack [format %.3f [get_property $path slack]]"
+      incr changed
+    }
+  }
+  incr sized $changed
+  if {$changed == 0} break
+}
+puts "ECO cells sized up for setup: $sized"
+
+# Hold: a delay cell at the first input of an ECO cell on each path short of 0.05 ns, else at its
+# endpoint, one at a time, until it is met. Placed at the endpoint, the two cells that the shift mode needed on STATUS bit 8 delayed the read
+# multiplexer's functional path too, which then missed setup by 0.495 ns (run eco1-2).
+set inserted {}
+set prefix eco1_${name}_hold
+for {set pass 0} {$pass < 12} {incr pass} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+    set endpoint [get_property $path endpoint]
+    set first $endpoint
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[get_property $pin direction] eq "input" && [llength $cell] > 0 && [string match eco1_* [get_full_name $cell]]} {
+        set first $pin
+        break
+      }
+    }
+    lappend pins [list $first $endpoint]
+  }
+  set before [llength $inserted]
+  foreach pair $pins {
+    lassign $pair pin endpoint
+    set pin_name [get_full_name $pin]
+    if {[llength [get_cells -quiet -of_objects $pin]] == 0} {
+      puts [format "hold %.3f ns at port %s, left for the report" [get_property $pin slack_min] $pin_name]
+      continue
+    }
+    set slack [get_property $endpoint slack_min]
+    set location [lrange [[pin_iterm $pin] getAvgXY] 1 2]
+    set cell_name ${prefix}_[llength $inserted]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $pin_name] -location [lmap value $location {expr {$value / 1000.0}}] \
+      -buffer_name $cell_name -net_name $cell_name
+    puts [format "hold %.3f ns at %s: delay cell %s" $slack $pin_name $cell_name]
+    set driver [[[pin_iterm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "no delay cell drives $pin_name"
+    }
+    lappend inserted [$driver getInst]
+  }
+  if {[llength $inserted] == $before} break
+}
+puts "hold delay cells: [llength $inserted]"
+if {[llength $inserted] > 0} {
+  legalize_new_cells $inserted
+}
+
+report_slack after
+report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${name}_setup_after.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${name}_hold_after.txt
+write_db $::env(OUTPUT)
