@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
     lappend cells $inst
   }
 }
@@ -52,6 +52,18 @@ foreach row [$block getRows] {
 }
 set regions [plan_regions]
 set unit_cells [dict create]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+
+# The plan holds placement to the regions' rows. A routed database also holds the tree, repair, hold
+# and diode cells that come after placement, so its regions are reported and not judged.
+if {$routed > 0} {
+  puts "routed database: regions reported, judged at placement only"
+}
 set scale [expr {double($dbu) * $dbu}]
 puts [format "%-12s %12s %12s %12s %8s %8s %8s" region area_um2 row_um2 cell_um2 util on_rows planned]
 dict for {region boxes} $regions {
@@ -79,7 +91,7 @@ dict for {region boxes} $regions {
   set plan [expr {[dict exists $planned $region] ? [dict get $planned $region] : ""}]
   puts [format "%-12s %12.0f %12.0f %12.0f %7.1f%% %7.1f%% %8s" $region [expr {$area / $scale}] [expr {$row_area / $scale}] \
     [expr {$cell_area / $scale}] $utilization $on_rows [expr {$plan eq "" ? "-" : "$plan%"}]]
-  if {$plan ne "" && $on_rows > $plan + $tolerance} {
+  if {$plan ne "" && $on_rows > $plan + $tolerance && $routed == 0} {
     fail [format "%s fills %.1f%% of its rows, planned %s%% (%.0f points allowed)" $region $on_rows $plan $tolerance]
   }
 }
@@ -166,7 +178,7 @@ set south_pads {}
 set signal_pads 0
 foreach bterm [$block getBTerms] {
   set port [string map {\\ ""} [$bterm getName]]
-  if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
   set pad ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
@@ -255,16 +267,44 @@ puts "signal routing: $bottom to $top"
 if {$top ne "Metal5" || [$block getMinRoutingLayer] < 1} {
   fail "signal routing runs from $bottom to $top, planned within Metal1 to Metal5"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 5} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
+
+# A routed database's wires are read from the DEF written beside it, whose NETS section holds the
+# signal and clock routing, since the database gives Tcl no layer of a wire's shapes.
+if {$routed > 0} {
+  set def [file rootname $::env(INPUT)].def
+  if {![file exists $def]} {
+    fail "$routed nets are routed, and there is no $def to read their layers from"
+  } else {
+    set file [open $def]
+    set in_nets 0
+    set net_name ""
+    set layers [dict create]
+    set high {}
+    while {[gets $file line] >= 0} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+        continue
+      }
+      if {!$in_nets} continue
+      if {[regexp {^END NETS} $line]} break
+      if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+        set net_name $name
+      }
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+        dict incr layers $layer
+        if {[string match TopMetal* $layer] && $net_name ni $high} {
+          lappend high $net_name
+        }
+      }
     }
+    close $file
+    if {!$in_nets} {
+      fail "$def has no NETS section"
+    }
+    foreach name [lrange $high 0 9] {
+      fail "net $name is routed above Metal5"
+    }
+    puts "routed wires: $routed nets, segments by layer [lsort -stride 2 -index 0 $layers]"
   }
 }
 
@@ -282,13 +322,13 @@ proc core_net {port} {
   }
   return ""
 }
-# sinks of a net, looking through the buffers that repair inserts
+# sinks of a net, looking through the buffers and delay cells that repair inserts
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set found [concat $found [sinks [[$inst findITerm X] getNet]]]
     } else {
       lappend found $iterm

@@ -166,24 +166,32 @@ foreach {name neighbour port} $new_registers {
 
 # The read multiplexer's worst path starts at read_address with 0.015 ns to spare, and a tap on those
 # registers' outputs, even through a buffer, took 0.029 ns from it (run eco1-2). The decode reads copies
-# of the registers instead, loaded from the same next-state nets and placed beside them.
+# of the registers instead, loaded from the same next-state nets. Stitched ahead
+# of their originals, they lengthened the scan hops on the read_address outputs and took 0.167 ns
+# (run eco1-3), so they form one run of the chain ahead of the new AUTO_SNAPSHOT register. On the
+# read_address clock leaf their clock pins delayed that path's launch clock by 0.015 ns and slowed its
+# edge from 0.036 to 0.051 ns (run eco1-4), so they take the leaf of rd_data[10], which the path captures,
+# and stand beside it.
+set clock_register [register {u_core.u_registers.rd_data[10]}]
+set scan_register [register u_core.u_registers.auto_snapshot]
+set scan_net [[$scan_register findITerm SCD] getNet]
+[$scan_register findITerm SCD] disconnect
 for {set bit 0} {$bit < 7} {incr bit} {
   set original [register "u_core.u_registers.read_address\[$bit\]"]
   set inst [odb::dbInst_create $block [$original getMaster] eco1_read_address_$bit]
   lappend added $inst
-  foreach pin {CLK RESET_B SCE D} {
+  foreach pin {RESET_B SCE D} {
     [$inst findITerm $pin] connect [[$original findITerm $pin] getNet]
   }
-  set scan_net [[$original findITerm SCD] getNet]
-  [$original findITerm SCD] disconnect
+  [$inst findITerm CLK] connect [[$clock_register findITerm CLK] getNet]
   [$inst findITerm SCD] connect $scan_net
-  set output [odb::dbNet_create $block eco1_read_address_$bit]
-  [$inst findITerm Q] connect $output
-  [$original findITerm SCD] connect $output
-  dict set taps "read_address\[$bit\]" $output
-  lappend register_places $inst $original
+  set scan_net [odb::dbNet_create $block eco1_read_address_$bit]
+  [$inst findITerm Q] connect $scan_net
+  dict set taps "read_address\[$bit\]" $scan_net
+  lappend register_places $inst $clock_register
 }
-puts "read address copies: 7"
+[$scan_register findITerm SCD] connect $scan_net
+puts "read address copies: 7, in the scan chain ahead of [$scan_register getName]"
 
 # changed next states: the register keeps its cell and place, and its D pin moves to the patch
 foreach {name port} {u_core.u_registers.rd_data[0] read_data_0 u_core.u_registers.rd_data[1] read_data_1
