@@ -203,7 +203,8 @@ $(GDS): $(BUILD)/gds/gds.hash
 	klayout -b -rd input=$(dir $@)metal_filled.gds -rd output=$@ -r flow/fill.py > $(dir $@)fill.log 2>&1
 	klayout -zz -rd input=$@ -rd output=runs/layout.png -r flow/snapshot.py
 
-# the landing checks: model and unit tests, the sign-off's source checks of 1.0 and of the 1.1 copy,
+# the landing checks: model and unit tests, the sign-off's source checks of 1.0 and of the 1.1 copy
+# (whose coverage and mutants, about seven minutes more, run in make signoff's whole sign-off run),
 # the flow through placement with its checks, the early sign-off run and the project's own checks on
 # the placed design
 ci:
@@ -215,7 +216,7 @@ ci:
 	$(MAKE) eco1-source
 	cd $(ECO1)/source && python3 -m unittest model.test_model
 	cd $(ECO1)/source && bash tests/unit/run_datapath.sh && bash tests/unit/run_store.sh && bash tests/unit/run_control.sh
-	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1-function
 	$(MAKE) ci-flow
 	$(MAKE) early
 	tests/listed.sh floorplan_check $(MAKE) floorplan-check
