@@ -97,13 +97,38 @@ proc release_cells {held} {
   }
 }
 
+# Every net whose cells changed, moved or came in since the signatures were written loses its wires
+# and is reconnected pin by pin, so that the incremental global router, which takes only the nets that
+# change in its own session, routes it again. Without the guides of such a session the detailed
+# router left all 239 new nets unrouted (run eco1-5).
+proc reroute_changed_nets {file_name} {
+  set file [open $file_name]
+  set before [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr changed
+  }
+  puts "nets to route again: $changed"
+}
+
 # Routing of the nets whose cells changed since the signatures were written, then diodes where the
 # router left antenna violations, then fill in the sites left free.
 proc route_changed_nets {signatures name} {
   global stage_dir
   route_layers
   global_route -start_incremental
-  unroute_changed_nets $signatures
+  reroute_changed_nets $signatures
   global_route -end_incremental -congestion_report_file $stage_dir/${name}_congestion.rpt
 
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 # nets and cells of 1.0, for the router and the frozen check
 write_net_signatures $stage_dir/start_nets.txt
 
+# The global router takes only the nets that change inside its incremental session, so the change is
+# made inside one and the database keeps their guides for the detailed router.
+route_layers
+global_route -start_incremental
+
 # registers by their RTL name, from instance names such as u_core.u_moments.accept$_DFF_PN0_
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -75,11 +80,10 @@ set dead_before [unloaded_gates]
 set taps [dict create \
   write_sync [pin_net u_core.u_registers.u_wr_sync.q Q] \
   write_seen [pin_net u_core.u_registers.wr_seen Q] \
-  write_data_1 [pin_net {u_core.u_spi.wr_data[1]} Q] \
-  write_data_5 [pin_net {u_core.u_spi.wr_data[5]} Q] \
   read_stage [pin_net u_core.u_registers.read_stage Q] \
   valid_operand [pin_net u_core.u_moments.valid_operand Q] \
   snapshot_product [pin_net u_core.u_moments.snapshot_product Q] \
+  accept_register [pin_net u_core.u_moments.accept Q] \
   read_data_0_old [pin_net {u_core.u_registers.rd_data[0]} D] \
   read_data_1_old [pin_net {u_core.u_registers.rd_data[1]} D] \
   read_data_8_old [pin_net {u_core.u_registers.rd_data[8]} D] \
@@ -88,8 +92,9 @@ for {set bit 0} {$bit < 7} {incr bit} {
   dict set taps "write_address\[$bit\]" [pin_net "u_core.u_spi.wr_addr\[$bit\]" Q]
 }
 for {set bit 0} {$bit < 24} {incr bit} {
-  dict set taps "count_following\[$bit\]" [pin_net "u_core.u_moments.count_accumulator\[$bit\]" D]
-  dict set taps "window_next\[$bit\]" [pin_net "u_core.u_registers.moment_window\[$bit\]" D]
+  dict set taps "count\[$bit\]" [pin_net "u_core.u_moments.count_accumulator\[$bit\]" Q]
+  dict set taps "moment_window\[$bit\]" [pin_net "u_core.u_registers.moment_window\[$bit\]" Q]
+  dict set taps "write_data\[$bit\]" [pin_net "u_core.u_spi.wr_data\[$bit\]" Q]
 }
 
 # A tap on a net that keeps its 1.0 loads goes through a buffer beside the net's driver, so that the
@@ -98,6 +103,9 @@ for {set bit 0} {$bit < 24} {incr bit} {
 set tap_buffers {}
 foreach name [lsort [dict keys $taps]] {
   if {[string match *_old $name] || $name eq "snapshot_product"} continue
+
+  # the SPI holding registers' loads in the core are timed against 16 ns and need no buffer
+  if {[regexp {^write_(address|data)\[} $name]} continue
   set net [dict get $taps $name]
   set driver ""
   foreach iterm [$net getITerms] {
@@ -271,6 +279,17 @@ foreach inst $patch_insts {
 foreach inst $tap_buffers {
   set place([$inst getName]) $tap_place([$inst getName])
 }
+
+# the last gate of each changed next state stands beside its register
+foreach {cell name} {u_read_data_0 u_core.u_registers.rd_data[0] u_read_data_1 u_core.u_registers.rd_data[1]
+  u_read_data_8 u_core.u_registers.rd_data[8] u_accept u_core.u_moments.accept} {
+  set inst [$block findInst eco1_$cell]
+  if {$inst eq "NULL"} {
+    error "the patch has no cell $cell"
+  }
+  set place(eco1_$cell) [[register $name] getLocation]
+  set patch_insts [lsearch -all -inline -not -exact $patch_insts $inst]
+}
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $patch_insts {
     set sum_x 0.0
@@ -307,6 +326,7 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 legalize_new_cells $added
+global_route -end_incremental -congestion_report_file $stage_dir/insert_congestion.rpt
 set file [open $stage_dir/added.txt w]
 foreach inst $added {
   lassign [$inst getLocation] x y

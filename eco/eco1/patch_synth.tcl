@@ -5,7 +5,8 @@ set out $::env(STAGE_DIR)
 set stdcell_lib [lindex [dict get $corner_libs slow] 0]
 
 read_liberty -overwrite -setattr liberty_cell -lib $stdcell_lib
-read_slang --top eco1_patch $::env(PATCH_FILE)
+# the kit cells that the patch names stay as they are
+read_slang --top eco1_patch --blackboxed-module sg13g2_or2_2 --blackboxed-module sg13g2_nor2b_2 $::env(PATCH_FILE)
 hierarchy -check -top eco1_patch
 synth -top eco1_patch -flatten -noabc
 opt -purge

@@ -26,6 +26,10 @@ if {[info exists ::env(SIGNATURES)]} {
   write_net_signatures $::env(SIGNATURES)
 }
 
+# changes inside an incremental global route, whose guides the database keeps for the router
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -start_incremental
+
 proc report_slack {label} {
   global stage_dir name
   set line [format "%s %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $name $label \
@@ -40,8 +44,10 @@ report_slack before
 report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${name}_setup_before.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${name}_hold_before.txt
 
-# Setup: only the ECO's own cells are sized up, since no 1.0 cell may change.
+# Setup: only the ECO's own cells are sized up, since no 1.0 cell may change. A larger cell no longer
+# fits its sites (13 overlaps in run eco1-6), so each one sized takes a free run again.
 set sized 0
+set sized_cells {}
 for {set pass 0} {$pass < 4} {incr pass} {
   set changed 0
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
@@ -53,6 +59,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set larger [larger_cell [get_name [get_property $inst liberty_cell]]]
       if {$larger eq ""} continue
       replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+      lappend sized_cells [sta::sta_to_db_inst $inst]
       puts "[get_full_name $inst] to $larger, path slack [format %.3f [get_property $path slack]]"
       incr changed
     }
@@ -61,6 +68,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {$changed == 0} break
 }
 puts "ECO cells sized up for setup: $sized"
+if {$sized > 0} {
+  legalize_new_cells [lsort -unique $sized_cells]
+}
 
 # Hold: a delay cell at the first input of an ECO cell on each path short of 0.05 ns, else at its
 # endpoint, one at a time, until it is met. Placed at the endpoint, the two cells that the shift mode needed on STATUS bit 8 delayed the read
@@ -110,6 +120,7 @@ if {[llength $inserted] > 0} {
   legalize_new_cells $inserted
 }
 
+global_route -end_incremental -congestion_report_file $stage_dir/${name}_congestion.rpt
 report_slack after
 report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${name}_setup_after.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${name}_hold_after.txt
