@@ -504,6 +504,56 @@ are not timed against ``clk``. Logic equivalence is checked with ``scan_en``
 and ``test_mode`` at 0 only, and the chains themselves are checked by the
 shift simulation on the final netlist.
 
+Release 1.1
+===========
+
+Release 1.1 adds automatic moment snapshots as an ECO on the release 1.0
+database. Pads, pins, pin order, the outline and the placement of every 1.0
+cell are unchanged, so the LEF abstract, pin list and board design of 1.0
+hold for 1.1. The hand-off views of 1.1 are written by ``make eco1-handoff``
+into ``build/handoff-1.1/``, and those of 1.0 by ``make handoff`` into
+``build/handoff/``.
+
+.. list-table:: Register changes of release 1.1
+   :header-rows: 1
+   :widths: 18 20 12 10 40
+
+   * - register
+     - field
+     - access
+     - reset
+     - meaning
+   * - ID (0x00)
+     - [31:0]
+     - RO
+     - 0x54424302
+     - identifier, revision 2 (1.0 reads 0x54424301)
+   * - COMMAND (0x01)
+     - [5] MOMENTS_ACK
+     - WO
+     -
+     - writing 1 clears MOMENTS_READY
+   * - CONTROL (0x02)
+     - [1] AUTO_SNAPSHOT
+     - RW, not shadowed
+     - 0
+     - take a snapshot when the window is full
+   * - STATUS (0x03)
+     - [8] MOMENTS_READY
+     - RO, sticky
+     - 0
+     - a snapshot has been taken and not yet acknowledged
+
+Software should read the ID first. A host that writes AUTO_SNAPSHOT polls
+STATUS until MOMENTS_READY is 1, reads MOMENT_COUNT and SUM_*, and then
+writes MOMENTS_ACK. The next window is taken as soon as it is full, which
+can be in the cycle after the acknowledge, so MOMENTS_READY may read 1
+again at once. A host that leaves AUTO_SNAPSHOT at 0 sees 1.0's moments,
+with MOMENTS_READY set by each manual snapshot. The scan chains keep their
+scan-in and scan-out pins, and their lengths change as the chain
+description of 1.1 gives them: 615 to 637 flops, 3.6% apart (run eco1-8). Memory BIST and its SPI
+sequence are unchanged.
+
 Sign-off state
 ==============
 
@@ -514,6 +564,13 @@ slew, DRC and LVS among them, with the routing check open on a fault of the
 sign-off command. ``signoff run --release`` on that result failed on the same
 routing row alone. The figures below were given by clean-5 (commit b46420e)
 and again by clean-7 wherever its records give them.
+
+Release 1.1 is not signed off and not released. Its ECO run eco1-8 (commit
+2aef0e7) passed the frozen check, the bench on RTL and netlists, DRC, LVS,
+both IR cases and the project's own checks, and missed functional setup at
+the slow corner (−1.128 ns), five slew and 13 fanout limits, equivalence of
+two registers and the goal on rerouted nets, as *Prairie-TBC specification*
+(Release 1.1) and ``signoff/pending`` give them.
 
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and

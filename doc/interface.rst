@@ -520,11 +520,11 @@ Requests that meet
    * - manual and automatic snapshot in the same cycle (1.1)
      - One snapshot. MOMENTS_READY is set.
    * - snapshot and MOMENTS_ACK in the same cycle (1.1)
-     - The snapshot wins and MOMENTS_READY reads 1, since its result has not been read. A COMMAND write with SNAPSHOT and MOMENTS_ACK both set clears the flag before the snapshot reaches the moments, so it also ends with MOMENTS_READY at 1.
+     - The snapshot wins and MOMENTS_READY reads 1, since its result has not been read. A COMMAND write with SNAPSHOT and MOMENTS_ACK both set clears the flag before the snapshot reaches the moments, so it also ends with MOMENTS_READY at 1. With AUTO_SNAPSHOT at 1 and a full window held, the acknowledge lets the automatic snapshot take that window, and the manual snapshot a few cycles later replaces it with the strobes since, at most one, so the held window's result is lost unread.
    * - window filling and a write to MOMENT_WINDOW in the same cycle (1.1)
      - The automatic snapshot is decided on the value written. A window raised above the new count keeps accumulating, and one at or below it is taken at once.
    * - window filling and a write to AUTO_SNAPSHOT in the same cycle (1.1)
-     - The value written decides. Writing 1 takes the snapshot in the next cycle, and writing 0 leaves the window full and stopped.
+     - The value written decides. Writing 1 takes the snapshot in the first cycle in which AUTO_SNAPSHOT reads 1, and writing 0 leaves the window full and stopped.
    * - snapshot in the cycle in which SOFT_RESET becomes 1 (1.1)
      - The soft reset wins. The snapshot registers, MOMENT_COUNT and SUM_* and MOMENTS_READY read 0.
    * - SPI write frame cut short, or ``spi_cs_n`` high before edge 40

@@ -1062,3 +1062,140 @@ The self-checking top-level testbench is written from this specification and
 the interface by someone other than the RTL's author. Its runs and the
 sign-off checks that cover the design review are listed in
 *Prairie-TBC design review*.
+
+Release 1.1: automatic moment snapshots
+=======================================
+
+Release 1.1 lets the chip close each moment window itself and hold the
+result until the host has read it. The registers and outcomes are given in
+*Prairie-TBC interface* (Automatic moment snapshots). Release 1.0 is frozen:
+its RTL, constraints and flow stay as they are, and ``make`` still rebuilds
+its database. Release 1.1 is an ECO on that database.
+
+Moments unit
+------------
+
+The snapshot enable ``take`` is the manual snapshot of 1.0
+(``snapshot_product``) or the registered automatic one (``auto_take``), and
+it replaces ``snapshot_product`` wherever 1.0 used it. ``auto_take`` is
+decided one cycle ahead from the values that the count, MOMENT_WINDOW,
+AUTO_SNAPSHOT and MOMENTS_READY will hold in the next cycle, so the
+snapshot lands in the first cycle in which the window is full and the wide
+enable still starts from a register. The count's next value is the
+accumulator's next state, and the registers unit gives the next values of
+AUTO_SNAPSHOT and MOMENT_WINDOW from its write decode. MOMENTS_READY is set
+by ``take`` and cleared by the MOMENTS_ACK pulse, with ``take`` winning, and
+it sits on the acquisition reset, so the soft reset clears it. A strobe that
+the accept stage passes in the cycle of an automatic snapshot goes into the
+new window, as with a manual one.
+
+ECO method
+----------
+
+The RTL and test change is the patch ``eco/eco1/release-1.1.patch``, which
+``make`` applies to a copy of the RTL, testbench, model and tests under
+``build/prairie_tbc_eco1/source``. The patched RTL is synthesized with the
+1.0 synthesis script and settings, and that netlist is what the ECO's
+sign-off compares the final database with.
+
+The netlist change is written as a small module, ``eco/eco1/patch.sv``,
+whose inputs are nets that the 1.0 database already has: register outputs,
+the next-state nets of the MOMENT_WINDOW registers, and the old D nets of the
+registers whose next state changes. The patch forms the count's next value
+itself, as the count plus an accepted strobe. The count registers' own
+next-state nets wait for the snapshot enable's fanout to 528 registers,
+about 5.3 ns at the slow corner, and a compare behind them missed setup by
+1.8 ns (run eco1-6). The two agree whenever the automatic snapshot can be
+taken, since a snapshot sets the ready flag that blocks the next one. It is synthesized with the
+same cells and ABC script as the design and inserted by
+``eco/eco1/insert.tcl``, which finds every object by its register name.
+
+- A register whose next state changes (``rd_data[0]``, ``rd_data[1]``,
+  ``rd_data[8]`` and the moments' ``accept``) keeps its cell, name and
+  place. Only its D pin moves to the patch, whose cone takes the old D net as
+  an input through one kit gate placed beside the register. The old next
+  states of ``rd_data`` and ``accept`` already use their paths' time,
+  including the shift-mode hold cells on the read-back, and a cone of two
+  gates there cost 0.47 ns (run eco1-6). The loads of ``snapshot_product`` move to ``take``, all but the
+  scan path.
+- The four new registers (``auto_snapshot``, ``moments_ack``, the moments'
+  ``ready`` and ``auto_take``) are scan flops of the same cell as their
+  neighbour in the same always block, with its clock leaf, reset and scan
+  enable, and each goes into the chain ahead of that neighbour.
+- The decode of the read address reads seven copies of ``read_address``,
+  loaded from the same next-state nets. The read multiplexer's worst path
+  starts at ``read_address`` with 0.015 ns to spare, and any load on those
+  outputs or on their clock leaf took it below 0. The copies share the clock
+  leaf of ``rd_data[10]``, which that path captures, and form one run of the
+  chain ahead of ``auto_snapshot``.
+- Every other tap on a net that keeps its 1.0 loads goes through a
+  ``sg13g2_buf_1`` beside the net's driver, so that the 1.0 paths see one
+  more pin and no new wire.
+- A new cell takes the nearest run of fill cells in a row that is wide
+  enough for it, near the mean place of the pins on its nets. The fill
+  cells under it are taken out, no other cell moves, and fill is drawn again
+  in the sites left over after routing.
+
+The nets whose cells changed are routed again incrementally, with the
+antenna rounds of 1.0. Repair then runs on the extracted wires in four
+sessions of one mode and one corner each. It may size ECO cells for setup
+and puts hold delay cells at the first ECO cell on a failing path, so that
+the 1.0 paths through the same endpoint keep their delay. The nets that
+repair changed are routed again, and the final stage writes the database
+and the timing of each mode and corner in a session of its own, as the
+sign-off times them. With both corners loaded, 1.0's final report shows the
+readout outputs at −4.72 ns against ``clk_rd``, where the sign-off measures
++0.197 ns. The GDS is streamed, sealed and filled as for 1.0.
+
+Netlist change
+--------------
+
+The figures are those of ECO run eco1-8 (commit 2aef0e7), which the
+frozen check of its sign-off counted as given below.
+
+.. list-table:: Netlist change of run eco1-8
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cells
+     - count
+     - placed
+   * - new registers
+     - 4
+     - in the nearest free run to the neighbour whose clock leaf they share
+   * - copies of ``read_address``
+     - 7
+     - near ``rd_data[10]``, on its clock leaf
+   * - patch gates
+     - 388
+     - at the mean place of the pins on their nets, the four last gates beside their registers
+   * - tap buffers
+     - 53
+     - beside the driver of the tapped net
+   * - hold delay cells
+     - 9
+     - at the first ECO gate on the failing path
+   * - 1.0 cells removed or moved
+     - 0
+     - no 1.0 gate became dead
+   * - fill cells taken out
+     - 820
+     - not counted by the frozen check, drawn again after routing
+
+The frozen check of run eco1-8 counted 461 cells added, none removed,
+resized or moved, and 1,091 nets rerouted.
+
+The first complete ECO trial (run eco1-2) added 241 cells and rerouted 117
+nets, and the configuration's goals are twice those figures: at most 482
+cells added and 234 nets rerouted, and no cell moved.
+
+Open: the functional setup at the slow corner. The automatic snapshot's
+decision runs from the write request's synchronizer through the window's
+write decode, the 24-bit compare and the accept stage, across the chip from
+the registers in the south strip to the moments in the north strip, and the
+ECO's wires beside the read multiplexer took 0.11 ns from a 1.0 path that
+had 0.015 ns. The nets rerouted (1,091) exceed the goal of 234, and five
+pins miss their slew limit and 13 drivers their fanout limit, since the
+ECO's repair has no design-rule step. These stand in ``signoff/pending``. Run eco1-8's own final report gives −1.128 ns at ``accept``.
+The three approaches tried on the decision path are in records eco1-6 to
+eco1-8.

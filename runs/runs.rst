@@ -59,6 +59,15 @@ clean-5    whole sign-off   0.015     0          0.050     0         1      2,00
 fill-1     whole sign-off   0.015     0          0.050     0         0      2,009,236     clean-5 + 8d6eb08 gds stage
 clean-6    eco (cut off)    -         -          -         -         -      -             8d6eb08, clean clone
 clean-7    whole sign-off   0.015     0          0.050     0         0      2,009,236     624f13f, clean clone
+base-8     1.0 to GDS       0.015     -          0.050     -         -      -             1.0 flow of 624f13f
+eco1-1     ECO repair, err  -         -          -         -         -      -             7a3e774 draft
+eco1-2     ECO to GDS       -0.495    -0.51      0.050     -         -      -             7a3e774 draft
+eco1-3     ECO final        -0.152    -0.15      0.050     -         -      -             7a3e774 + copies
+eco1-4     ECO final        -0.019    -0.02      0.050     -         -      -             b942056 draft
+eco1-5     ECO, nets open   0.044     0          0.050     -         -      -             b942056
+eco1-6     ECO repair, err  -1.606    -2.81      -         -         -      -             b942056 + guides
+eco1-7     ECO repair       -0.690    -1.10      0.050     -         -      -             b942056 + patch edits
+eco1-8     ECO sign-off     -1.128    -2.071     0.050     -         0      -             2aef0e7
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -132,3 +141,10 @@ The clean-6 row is ``make signoff`` of commit 8d6eb08, cut off in its second eco
 machine stopped; none of its results were kept. The clean-7 row is ``make signoff`` from an empty
 build folder on commit 624f13f, whose flow is 8d6eb08's (record clean-7): SIGNOFF OPEN with 28
 checks passed and the routing ``tool:`` row open, the run on which release 1.0 stands.
+
+The base-8 row is ``make gds`` of the 1.0 flow in this session's build folder, the start of the
+release 1.1 ECO; its slacks are those of its final report in one-corner sessions and equal
+clean-7's. The eco1 rows are trials of ``make eco1`` on that database (records eco1-2 to eco1-5),
+whose slack is the functional mode's at the slow corner and hold the shift mode's at the fast corner,
+each from a session with one corner, after the repair stage (eco1-5 from its final stage, with its new
+nets unrouted). eco1-1 and eco1-6 stopped in a repair session.

@@ -40,7 +40,7 @@ module eco1_patch (
 
   logic        write_pulse;
   logic        read_id;
-  logic [24:0] count_following;
+  logic [23:0] count_following;
   logic [23:0] window_next;
   logic        read_data_1_set;
   logic        read_data_8_set;
@@ -62,9 +62,9 @@ module eco1_patch (
   // Without a snapshot the count's next value is the count plus an accepted strobe, and with one
   // the ready flag stops the automatic snapshot, so the compare need not wait for the snapshot
   // enable's wide fanout, which sets the count registers' own next-state nets.
-  assign count_following = {1'b0, count} + {24'd0, accept_register};
+  assign count_following = count + {23'd0, accept_register};
   assign auto_take_next = auto_snapshot_next & (window_next != 24'd0) & ~moments_ready_next
-                          & (count_following >= {1'b0, window_next});
+                          & (count_following >= window_next);
   assign accept_set = valid_operand & auto_take_next;
 
   // read-back: ID 0x54424302, CONTROL[1] and STATUS[8]

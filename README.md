@@ -96,6 +96,50 @@ The release bars allow no open row, so the routing row that `make signoff` held 
 **The chip is not signed off.** Every other check of the sign-off, the project's own scripts and the
 hand-off read-back checks passed in run clean-7.
 
+## Release 1.1 (ECO)
+
+Release 1.1 adds automatic moment snapshots (CONTROL.AUTO_SNAPSHOT, STATUS.MOMENTS_READY,
+COMMAND.MOMENTS_ACK, ID 0x54424302) as an ECO on the release 1.0 final database. The 1.0 RTL and flow
+stay as they are. The RTL and test change is `eco/eco1/release-1.1.patch`, applied by make to a copy
+of the sources, and `make eco1` inserts the netlist change into the 1.0 database by query, routes the
+changed nets, repairs in one-corner sessions, and writes the final database and GDS under
+`build/prairie_tbc_eco1/`. Its sign-off configuration is `signoff/prairie_tbc_eco1.toml`, with a
+frozen table on the 1.0 final database and its own goals. The method and the netlist change are in
+*Prairie-TBC specification* (Release 1.1), the registers in *Prairie-TBC interface* and the
+integration notes in *Prairie-TBC integration* (Release 1.1).
+
+The figures are those of ECO run eco1-8 (commit 2aef0e7) on the 1.0 database that `make gds` rebuilt
+in the same build folder (run base-8, whose final slacks equal clean-7's), and of the sign-off run on
+its result (record eco1-8). They are not from a clean `make signoff`.
+
+| target | specification | 1.0 (clean-7) | 1.1 (eco1-8) | 1.1 state |
+|---|---|---|---|---|
+| setup, every mode and corner | slack not negative | +0.015 ns | −1.128 ns (functional, slow; 8 endpoints, the automatic snapshot's decision and one 1.0 read-back path) | open |
+| hold, every mode and corner | slack not negative | +0.050 ns | +0.050 ns (shift, fast), +0.066 ns (functional, fast) | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | 5 slew pins (2.984 ns against 2.507 ns), 13 drivers over a fanout of 8 | open |
+| frozen: ports, pins, pin order, outline, placement | unchanged | - | unchanged; 0 cells moved or removed | met |
+| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 461 added, 1,091 nets rerouted | rerouted open |
+| equivalence and RTL match | proved | passed | 2 registers differ (`accept`, `auto_take`), patch compare fixed since | open |
+| bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 86.7%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
+| clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.975 ns, 0.492 ns | met |
+| scan chain balance | within 5% | 615 to 636, 3.4% | 615 to 637, 3.6% | met |
+| shift simulation, memory BIST, reset simulation | pass | pass | pass (ID 0x54424302) | met |
+| static IR drop, both workloads | 1.6% | 0.44%, 0.21% | 0.44% at 67.8 mW, 0.21% at 55.9 mW | met |
+| DRC, LVS, antennas | clean | clean | clean | met |
+| signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
+| sign-off record | a `--record` row | present | no row | open |
+
+**Release 1.1 is not made and the ECO is not signed off.** Its sign-off run on eco1-8 printed `SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 24 passed;
+failed: equiv, rtl, slack, electrical, goals, record; open: routing; not applicable: rebuilt, levels,
+faults`. Each miss stands in `signoff/pending` with its figure and cause, and the records eco1-2 to
+eco1-8 give the attempts. The patch's compare was corrected after that run (record eco1-8); ECO run
+eco1-9 applies the correction. No clean `make signoff` of both releases has been run, the release 1.1
+runs (`make signoff` on a clean clone, then `--release` on both configurations) have not been made,
+and the hand-off views of 1.1 (`make eco1-handoff`, record eco1-8) are those of this unclosed
+database.
+
 ## Building
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6), Yosys with read_slang,
@@ -105,11 +149,13 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK at `$PDK_ROO
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: model and unit tests, the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint checks, the placed design's own checks and the early sign-off run |
+| `make ci` | the landing checks, run by `.ci/run`: model and unit tests of 1.0 and of the patched 1.1 copy, the sign-off's lock, design, bench, coverage and mutant checks of 1.0 and its lock, design and bench checks of 1.1 (1.1's coverage and mutants run in `make signoff`, to keep CI near 20 minutes), the flow through global placement with its constraint checks, the placed design's own checks and the early sign-off run |
 | `make place`, `make cts`, `make global-route`, `make route` | synthesis to placement with scan stitching; the clock tree with its repair and the shift-mode hold sessions; global routing with repair on the routed wires; detailed routing with diode rounds |
 | `make eco`, `make eco2` | two rounds of repair on the extracted wires of the routed chip, each followed by the router on the changed nets |
 | `make final`, `make gds` | extraction and the final reports in both modes; the sealed and filled GDS with `runs/layout.png` |
-| `make signoff` | everything from an empty build folder: the flow to the GDS, the whole sign-off run, the shift workload's IR drop, the project's own checks and the hand-off views, each step run whatever the others gave, with one line for each in `build/signoff_summary.txt` |
+| `make eco1` | the release 1.1 ECO on the 1.0 final database: patched sources and their synthesis, insertion, routing of the changed nets, repair, final database and GDS with `runs/layout-1.1.png` |
+| `make signoff` | everything from an empty build folder for both releases: the 1.0 flow to the GDS, then the ECO, both whole sign-off runs, both shift workloads' IR drop, the project's own checks on both final databases and both sets of hand-off views, with independent steps side by side in pairs and one line for each step in `build/signoff_summary.txt` |
+| `make eco1-handoff` | the hand-off views of 1.1 into `build/handoff-1.1/` |
 | `make handoff` | the hand-off views of the present build, each read back by a tool |
 | `make checks`, `make clock-check`, `make floorplan-check` | the project's own checks on a chosen database |
 
@@ -137,5 +183,15 @@ acquisition against the bit-exact model in `model/`, whose generator writes the 
 gives the activity for power, and its saturate run measures the throughput. Unit testbenches under
 `tests/unit/` cover each unit, and the model's own tests cover the review findings DR-1, DR-2, DR-9,
 DR-10 and DR-11. Count saturation of a bin needs 2^24 hits, which a bench run cannot reach, so it is
-tested by the store's unit testbench only. The history of the runs and their records are in `runs/`
+tested by the store's unit testbench only.
+
+Four of the sign-off's drawn mutants survive the bench, in 1.0 and in 1.1 alike, and each is seen by a
+unit testbench instead (run mut-helper of commit dffdebb, 28 of 30 and 18 of 20 caught):
+
+| mutant | why the bench cannot see it | unit test that sees it |
+|---|---|---|
+| `u_clocking.shift_mode` inverted | the delay cells have no delay in simulation, so every group clock equals the root whichever way the mux selects | `tbc_clocking_tb` and the structure check of `run_control.sh` |
+| `u_mbist.compare1_addr[4]` inverted | it changes only the failing address that MBIST reports, and no bank fails in a bench run | MBIST fault detection in `run_store.sh` |
+| `write_pulse` stuck at 1 as the condition of the settings' write | a write then lands one core cycle after SPI edge 40 instead of three, inside the five cycles that the interface allows | `write_held_until_crossed` in `tbc_spi_registers_tb` |
+| `u_store.clear_word[4]` inverted | it changes only the order in which the clear visits the words, and a partly cleared bank can never be read | the clear-address checks in `run_store.sh` | The history of the runs and their records are in `runs/`
 (`runs/runs.rst` and `runs/history.rst`).
