@@ -47,6 +47,11 @@ among the 1.0 wires. The design-rule misses are the moments acknowledge's long n
 that the seven read address copies joined. The record check needs a ``--record`` run of this
 configuration, which was not made.
 
+``make eco1-handoff`` wrote the 21 views of 1.1 into ``build/handoff-1.1`` and every read-back check
+passed, after two fixes to the views script that its first run showed: the views had been named
+after the sign-off configuration, and the IR view refused a report that also lists the ECO's start
+database.
+
 =======================================  ============  =============  =============
 figure                                   1.0 build     eco1-7         eco1-8
 =======================================  ============  =============  =============

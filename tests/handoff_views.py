@@ -12,7 +12,8 @@ database = Path(sys.argv[2])
 gds = Path(sys.argv[3])
 signoff_out = Path(sys.argv[4])
 work = handoff / "work"
-design = sys.argv[5] if len(sys.argv) > 5 else "prairie_tbc"
+design = "prairie_tbc"
+signoff_name = sys.argv[5] if len(sys.argv) > 5 else design
 
 
 def sha256(path):
@@ -94,15 +95,16 @@ database_hash = sha256(database)
 lines = []
 rows = []
 for workload, variant in (("acquisition", "func"), ("scan shift", "shift")):
-    folder = signoff_out / f"{design}-{variant}"
+    folder = signoff_out / f"{signoff_name}-{variant}"
     report_path = folder / "report.json"
     if not report_path.is_file():
         lines.append(f"{workload}: no sign-off report at {report_path}")
         continue
     report = json.loads(report_path.read_text())
+    # an ECO's report also holds its start database, so the judged one is found by its path
     checked = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith("final.odb")}
     checks = report.get("checks", {})
-    if set(checked.values()) != {database_hash}:
+    if checked.get(str(database)) != database_hash:
         lines.append(f"{workload}: {report_path} judged another database ({', '.join(checked.values()) or 'none'})")
         continue
     if "power" not in checks or "ir" not in checks:

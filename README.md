@@ -137,8 +137,8 @@ faults`. Each miss stands in `signoff/pending` with its figure and cause, and th
 eco1-8 give the attempts. The patch's compare was corrected after that run (record eco1-8); ECO run
 eco1-9 applies the correction. No clean `make signoff` of both releases has been run, the release 1.1
 runs (`make signoff` on a clean clone, then `--release` on both configurations) have not been made,
-and the hand-off views of 1.1 (`make eco1-handoff`, record eco1-8) are those of this unclosed
-database.
+and the hand-off views of 1.1 in `build/handoff-1.1/` (`make eco1-handoff`, 21 views, every
+read-back check passed on eco1-8) are those of this unclosed database.
 
 ## Building
 
