@@ -125,4 +125,4 @@ ECO run eco1-8 (commit 2aef0e7) and its sign-off, which is not a clean
      - serious
      - Inserting the changed registers with their cones as new cells. A register whose next state changes (rd_data[0], [1] and [8] for the ID, CONTROL and STATUS read-back, the moments' accept) would either move under its 1.0 name or be removed under a new one, and the frozen placement check fails. A moved register also leaves its clock leaf and chain position, with the tree's skew already at 0.656 ns of 0.7 ns in the clock check.
      - A changed register keeps its cell, name and place, and only its D pin moves to the new cone. New cells are the four new registers, the copies of read_address that the decode reads, the patch gates, tap buffers and hold delay cells. No 1.0 gate became dead, so none was removed and the frozen table lists no exception.
-     - Frozen check of eco1-8: ports, pins, pin order, outline and placement unchanged, 0 cells moved or removed, 461 added. Clock check on the 1.1 final database: insertion 2.975 ns, skew 0.492 ns. Chains 615 to 637 flops (3.6%). Open in the same run: setup (−1.128 ns), design rules, equivalence of two registers and the nets-rerouted goal, listed in ``signoff/pending``.
+     - Frozen check of eco1-8: ports, pins, pin order, outline and placement unchanged, 0 cells moved or removed, 461 added. Clock check on the 1.1 final database: insertion 2.975 ns, skew 0.492 ns. Chains 615 to 637 flops (3.6%). Open in the same run: setup (−1.128 ns), design rules, equivalence of two registers and the nets-rerouted goal. Equivalence passed in the partial run eco1-9 after the patch's compare was fixed. The rest is listed in ``signoff/pending``.

@@ -569,7 +569,8 @@ Release 1.1 is not signed off and not released. Its ECO run eco1-8 (commit
 2aef0e7) passed the frozen check, the bench on RTL and netlists, DRC, LVS,
 both IR cases and the project's own checks, and missed functional setup at
 the slow corner (−1.128 ns), five slew and 13 fanout limits, equivalence of
-two registers and the goal on rerouted nets, as *Prairie-TBC specification*
+two registers (passed in the partial run eco1-9 once the patch's compare was
+fixed) and the goal on rerouted nets, as *Prairie-TBC specification*
 (Release 1.1) and ``signoff/pending`` give them.
 
 Some figures are estimates because they rest on a typical-only model or on

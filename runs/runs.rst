@@ -68,6 +68,7 @@ eco1-5     ECO, nets open   0.044     0          0.050     -         -      -   
 eco1-6     ECO repair, err  -1.606    -2.81      -         -         -      -             b942056 + guides
 eco1-7     ECO repair       -0.690    -1.10      0.050     -         -      -             b942056 + patch edits
 eco1-8     ECO sign-off     -1.128    -2.071     0.050     -         0      -             2aef0e7
+eco1-9     ECO, partial     -1.754    -3.764     0.050     -         -      -             d051d42
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing

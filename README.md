@@ -119,7 +119,7 @@ its result (record eco1-8). They are not from a clean `make signoff`.
 | slew, capacitance, fanout | Liberty and SDC limits | none over | 5 slew pins (2.984 ns against 2.507 ns), 13 drivers over a fanout of 8 | open |
 | frozen: ports, pins, pin order, outline, placement | unchanged | - | unchanged; 0 cells moved or removed | met |
 | ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 461 added, 1,091 nets rerouted | rerouted open |
-| equivalence and RTL match | proved | passed | 2 registers differ (`accept`, `auto_take`), patch compare fixed since | open |
+| equivalence and RTL match | proved | passed | 2 registers differed in eco1-8 (`accept`, `auto_take`); with the compare fixed, both passed in the partial run eco1-9 | met in eco1-9 |
 | bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 86.7%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
 | clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
@@ -134,8 +134,9 @@ its result (record eco1-8). They are not from a clean `make signoff`.
 **Release 1.1 is not made and the ECO is not signed off.** Its sign-off run on eco1-8 printed `SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 24 passed;
 failed: equiv, rtl, slack, electrical, goals, record; open: routing; not applicable: rebuilt, levels,
 faults`. Each miss stands in `signoff/pending` with its figure and cause, and the records eco1-2 to
-eco1-8 give the attempts. The patch's compare was corrected after that run (record eco1-8); ECO run
-eco1-9 applies the correction. No clean `make signoff` of both releases has been run, the release 1.1
+eco1-8 give the attempts. The patch's compare was corrected after that run, and ECO run eco1-9 of
+commit d051d42, judged by a partial sign-off run (record eco1-9), passed equivalence, the RTL match and
+the frozen check (438 cells added, 0 moved), with setup at −1.754 ns and 951 nets rerouted. No clean `make signoff` of both releases has been run, the release 1.1
 runs (`make signoff` on a clean clone, then `--release` on both configurations) have not been made,
 and the hand-off views of 1.1 in `build/handoff-1.1/` (`make eco1-handoff`, 21 views, every
 read-back check passed on eco1-8) are those of this unclosed database.
