@@ -131,6 +131,8 @@ its result (record eco1-8). They are not from a clean `make signoff`.
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
 | sign-off record | a `--record` row | present | no row | open |
 
+`.ci/run` passed on a clean clone of commit ebb2696 with an empty HOME in 632 s.
+
 **Release 1.1 is not made and the ECO is not signed off.** Its sign-off run on eco1-8 printed `SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 24 passed;
 failed: equiv, rtl, slack, electrical, goals, record; open: routing; not applicable: rebuilt, levels,
 faults`. Each miss stands in `signoff/pending` with its figure and cause, and the records eco1-2 to
