@@ -239,6 +239,9 @@ clock-check: $(CTS)
 # and both sets of hand-off views. Steps that do not depend on each other run side by side in pairs.
 # Every step runs whatever the ones before it gave, and the summary fails the target at the end if any
 # step failed.
+# A configuration with no row in the sign-off record yet records its figures in its first whole run.
+ECO1_RECORD = $(if $(shell grep -s '^$(DESIGN_TOP)_eco1-func,' runs/signoff.csv),,--record)
+
 signoff:
 	rm -rf $(BUILD) $(ECO1) build/checks build/handoff build/handoff-1.1 build/signoff_logs build/signoff_summary.txt
 	tests/signoff_summary.sh run build $(MAKE) gds
@@ -247,7 +250,7 @@ signoff:
 	  tests/signoff_summary.sh run eco1_build $(MAKE) eco1; \
 	  wait
 	tests/signoff_summary.sh run eco1_signoff signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(THREADS) \
-	  --out build/signoff/$(DESIGN_TOP)_eco1-func & \
+	  $(ECO1_RECORD) --out build/signoff/$(DESIGN_TOP)_eco1-func & \
 	  $(MAKE) -s own-checks; \
 	  wait
 	tests/signoff_summary.sh run eco1_ir_shift $(MAKE) eco1-ir-shift & \
@@ -384,10 +387,9 @@ eco1-synth: $(ECO1_SYNTH)
 ECO1_COPIED := $(sort $(shell find rtl tb model tests -type f)) design.json
 STAGE_INPUTS_eco1_source := $(ECO1_COPIED) $(ECO1_PATCHES)
 STAGE_INPUTS_eco1_synth = $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl $(FUNC_SDC) $(ABC_SCRIPT) $(BANK_LIBS)
-STAGE_INPUTS_eco1_patch := eco/eco1/patch.sv eco/eco1/patch_synth.tcl eco/eco1/patch_cells.py flow/platform.tcl $(FUNC_SDC) \
-  $(ABC_SCRIPT)
+STAGE_INPUTS_eco1_patch := eco/eco1/patch.sv eco/eco1/patch_synth.tcl eco/eco1/patch_cells.py flow/platform.tcl $(FUNC_SDC)
 STAGE_INPUTS_eco1_insert := $(FINAL) $(ECO1_SYNTH) $(ECO1_PATCH_CELLS) eco/eco1/insert.tcl eco/eco1/common.tcl flow/common.tcl \
-  flow/eco_common.tcl flow/rc.tcl flow/platform.tcl
+  flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC)
 STAGE_INPUTS_eco1_route := $(ECO1_INSERTED) eco/eco1/route.tcl eco/eco1/common.tcl flow/common.tcl flow/eco_common.tcl flow/rc.tcl \
   flow/platform.tcl
 STAGE_INPUTS_eco1_repair := $(ECO1_ROUTED) flow/eco_extract.tcl eco/eco1/repair.tcl eco/eco1/common.tcl flow/finish.tcl \
@@ -431,8 +433,8 @@ $(ECO1_PATCH_CELLS): $(ECO1)/patch/eco1_patch.hash
 
 $(ECO1_INSERTED): $(ECO1)/insert/eco1_insert.hash
 	@mkdir -p $(dir $@)
-	STAGE_DIR=$(dir $@) INPUT=$(FINAL) OUTPUT=$@ ECO1_SYNTH=$(ECO1_SYNTH) PATCH_CELLS=$(ECO1_PATCH_CELLS) $(OPENROAD) \
-	  -log $(dir $@)insert.log eco/eco1/insert.tcl
+	STAGE_DIR=$(dir $@) INPUT=$(FINAL) OUTPUT=$@ ECO1_SYNTH=$(ECO1_SYNTH) PATCH_CELLS=$(ECO1_PATCH_CELLS) \
+	  SDC=$(FUNC_SDC) CORNER=slow $(OPENROAD) -log $(dir $@)insert.log eco/eco1/insert.tcl
 
 $(ECO1_ROUTED): $(ECO1)/route/eco1_route.hash
 	@mkdir -p $(dir $@)

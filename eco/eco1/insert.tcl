@@ -48,6 +48,65 @@ proc iterm_point {iterm} {
   return [list $x $y]
 }
 
+# loads of a net as the fanout limit counts them, antenna diodes left out
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    incr loads
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+
+# A new register's clock, reset and scan enable pins join the buffer tree that feeds its neighbour's
+# pin, on the nearest net of that tree that still has room under the fanout limit of 8. Joined to the
+# neighbour's own nets, the new registers took seven of them to 9 to 14 loads (run eco1-9). For the
+# clock only leaf nets qualify, so that the new register's latency stays that of its neighbour.
+proc tree_net_with_room {net point leaf_only} {
+  if {[net_loads $net] < 8} {
+    return $net
+  }
+  set root $net
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set root $input
+  }
+  set nets [list $root]
+  set candidates {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    set buffers 0
+    set others 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        incr buffers
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        incr others
+      }
+    }
+    if {$others == 0 || ($leaf_only && $buffers > 0)} continue
+    if {[net_loads $current] >= 8 || [$current getFirstOutput] eq "NULL"} continue
+    lassign [iterm_point [$current getFirstOutput]] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    lappend candidates [list $distance $current]
+  }
+  if {$candidates eq {}} {
+    error "no net with room in the tree of [$net getName]"
+  }
+  return [lindex [lsort -integer -index 0 $candidates] 0 1]
+}
+
 # combinational cells without a load, before the change
 proc unloaded_gates {} {
   set gates {}
@@ -98,14 +157,13 @@ for {set bit 0} {$bit < 24} {incr bit} {
 }
 
 # A tap on a net that keeps its 1.0 loads goes through a buffer beside the net's driver, so that the
-# 1.0 paths see one more pin and no new wire. Without it the read address taps took 0.030 ns from the
+# 1.0 paths see one more pin and no new wire. The SPI holding registers' taps went without one until
+# the patch's wires on the write address slowed the edge of a 1.0 decode gate past the slew limit
+# (run eco1-10). Without it the read address taps took 0.030 ns from the
 # read multiplexer's worst path, which then missed setup by 0.015 ns (run eco1-1).
 set tap_buffers {}
 foreach name [lsort [dict keys $taps]] {
   if {[string match *_old $name] || $name eq "snapshot_product"} continue
-
-  # the SPI holding registers' loads in the core are timed against 16 ns and need no buffer
-  if {[regexp {^write_(address|data)\[} $name]} continue
   set net [dict get $taps $name]
   set driver ""
   foreach iterm [$net getITerms] {
@@ -152,8 +210,9 @@ foreach {name neighbour port} $new_registers {
   set beside [register $neighbour]
   set inst [odb::dbInst_create $block [$beside getMaster] $inst_name]
   lappend added $inst
+  set point [iterm_point [$beside findITerm CLK]]
   foreach pin {CLK RESET_B SCE} {
-    [$inst findITerm $pin] connect [[$beside findITerm $pin] getNet]
+    [$inst findITerm $pin] connect [tree_net_with_room [[$beside findITerm $pin] getNet] $point [expr {$pin eq "CLK"}]]
   }
 
   # scan path: the new register goes ahead of its neighbour in the same chain
@@ -178,9 +237,10 @@ foreach {name neighbour port} $new_registers {
 # of their originals, they lengthened the scan hops on the read_address outputs and took 0.167 ns
 # (run eco1-3), so they form one run of the chain ahead of the new AUTO_SNAPSHOT register. On the
 # read_address clock leaf their clock pins delayed that path's launch clock by 0.015 ns and slowed its
-# edge from 0.036 to 0.051 ns (run eco1-4), so they take the leaf of rd_data[10], which the path captures,
-# and stand beside it.
+# edge from 0.036 to 0.051 ns (run eco1-4), so they take leaves of rd_data[10]'s tree with room, nearest
+# to that register, which the path captures, and stand beside it.
 set clock_register [register {u_core.u_registers.rd_data[10]}]
+set clock_point [iterm_point [$clock_register findITerm CLK]]
 set scan_register [register u_core.u_registers.auto_snapshot]
 set scan_net [[$scan_register findITerm SCD] getNet]
 [$scan_register findITerm SCD] disconnect
@@ -188,10 +248,11 @@ for {set bit 0} {$bit < 7} {incr bit} {
   set original [register "u_core.u_registers.read_address\[$bit\]"]
   set inst [odb::dbInst_create $block [$original getMaster] eco1_read_address_$bit]
   lappend added $inst
-  foreach pin {RESET_B SCE D} {
-    [$inst findITerm $pin] connect [[$original findITerm $pin] getNet]
+  [$inst findITerm D] connect [[$original findITerm D] getNet]
+  foreach pin {RESET_B SCE} {
+    [$inst findITerm $pin] connect [tree_net_with_room [[$original findITerm $pin] getNet] $clock_point 0]
   }
-  [$inst findITerm CLK] connect [[$clock_register findITerm CLK] getNet]
+  [$inst findITerm CLK] connect [tree_net_with_room [[$clock_register findITerm CLK] getNet] $clock_point 1]
   [$inst findITerm SCD] connect $scan_net
   set scan_net [odb::dbNet_create $block eco1_read_address_$bit]
   [$inst findITerm Q] connect $scan_net
@@ -290,15 +351,45 @@ foreach {cell name} {u_read_data_0 u_core.u_registers.rd_data[0] u_read_data_1 u
   set place(eco1_$cell) [[register $name] getLocation]
   set patch_insts [lsearch -all -inline -not -exact $patch_insts $inst]
 }
+set inst [$block findInst eco1_u_take]
+if {$inst eq "NULL"} {
+  error "the patch has no cell u_take"
+}
+foreach iterm [$take getITerms] {
+  if {[$iterm getInst] ne $inst} {
+    set place(eco1_u_take) [[$iterm getInst] getLocation]
+  }
+}
+set patch_insts [lsearch -all -inline -not -exact $patch_insts $inst]
+# Each net pulls a cell towards the mean of its other pins, and a 1.0 net towards its driver alone.
+# The SPI write data and address and the window register change only on a register write, so their
+# wires may be long, and their nets pull with a quarter of the weight. Pulled equally, the window
+# compare spread over 350 um between the count and the registers and missed setup by 0.66 ns at
+# placement (run eco1-10).
+set static_nets [dict create]
+dict for {name net} $taps {
+  if {[regexp {^(write_data|write_address|moment_window)\[} $name]} {
+    dict set static_nets [$net getName] 1
+  }
+}
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $patch_insts {
     set sum_x 0.0
     set sum_y 0.0
-    set count 0
+    set weights 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
+      set others {}
+      if {![string match eco1_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+        set others [list [$net getFirstOutput]]
+      } else {
+        set others [$net getITerms]
+      }
+      set net_x 0.0
+      set net_y 0.0
+      set count 0
+      foreach other $others {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
         set other_name [$other_inst getName]
@@ -308,13 +399,18 @@ for {set round 0} {$round < 30} {incr round} {
         } else {
           lassign [iterm_point $other] x y
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set net_x [expr {$net_x + $x}]
+        set net_y [expr {$net_y + $y}]
         incr count
       }
+      if {$count == 0} continue
+      set weight [expr {[dict exists $static_nets [$net getName]] ? 0.25 : 1.0}]
+      set sum_x [expr {$sum_x + $weight * $net_x / $count}]
+      set sum_y [expr {$sum_y + $weight * $net_y / $count}]
+      set weights [expr {$weights + $weight}]
     }
-    if {$count > 0} {
-      set place([$inst getName]) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    if {$weights > 0} {
+      set place([$inst getName]) [list [expr {round($sum_x / $weights)}] [expr {round($sum_y / $weights)}]]
     }
   }
 }
@@ -327,6 +423,104 @@ foreach inst $added {
 }
 legalize_new_cells $added
 global_route -end_incremental -congestion_report_file $stage_dir/insert_congestion.rpt
+
+# Design rules and setup of the patch, with global routing parasitics at the slow corner. Every 1.0 cell
+# and net is held, so that only patch cells are sized and only patch nets are buffered. Without this
+# the window decode drove its long wires from single-drive gates, with edges up to 2.4 ns, and the
+# snapshot decision missed setup by 1.754 ns (run eco1-9). The global router takes the patch's nets
+# around the 1.0 wires, up to four times their half perimeter, so placement parasitics read the
+# decision 3.4 ns better than the routed wires did (run eco1-10). Legalization moves the cells that the
+# repair sized or added, so the repair and the legalization are repeated. As in the 1.0 flow, the
+# resizer routes each net that it changes as it goes, outside an incremental session, and works to
+# the 1.0 flow's margin of 0.3 ns at global routing.
+set ::clock_tree_built 1
+apply_constraints $::env(SDC)
+estimate_parasitics -global_routing
+report_checks -path_delay max -through [get_pins eco1_u_accept/X] -format full -digits 3 > $stage_dir/accept_before.txt
+
+proc repair_patch {round} {
+  global added
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    $inst setDoNotTouch 1
+  }
+  foreach inst $added {
+    $inst setDoNotTouch 0
+  }
+
+  # The resizer cannot buffer ahead of a held load (RSZ-3006), so the 1.0 loads of patch nets stay
+  # free and any size it gives them is taken back below.
+  foreach net [$block getNets] {
+    if {![string match eco1_* [$net getName]]} {
+      $net setDoNotTouch 1
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin 0.3 -max_passes 200 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+
+  # the repair's own buffers and nets take the patch's prefix, which later stages go by
+  set repaired {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      set name eco1_repair_${round}_$count
+      $inst rename $name
+      foreach iterm [$inst getITerms] {
+        set output [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && $output ne "NULL" && ![string match eco1_* [$output getName]]} {
+          $output rename ${name}_net
+        }
+      }
+      incr count
+      lappend repaired $inst
+      lappend added $inst
+    } elseif {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      if {[lsearch -exact $added $inst] < 0} {
+        puts "1.0 cell [$inst getName] back from [[$inst getMaster] getName] to [dict get $masters [$inst getName]]"
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+        continue
+      }
+      lappend repaired $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match eco1_* [$net getName]] || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {[string match eco1_repair_* [[$iterm getInst] getName]] && [$iterm getIoType] eq "INPUT"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![string match eco1_* [[$driver getInst] getName]]} {
+          error "the repair buffered the 1.0 net [$net getName]"
+        }
+      }
+    }
+  }
+  puts "repair round $round: patch cells sized or added [llength $repaired], of them new $count"
+  global_route -start_incremental
+  legalize_new_cells $repaired
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "repair round %d: setup wns %.3f ns after legalization" $round [worst_slack -max]]
+  return [llength $repaired]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  if {[repair_patch $round] == 0} break
+}
+report_checks -path_delay max -through [get_pins eco1_u_accept/X] -format full -digits 3 > $stage_dir/accept_after.txt
+report_checks -path_delay max -group_path_count 5 -format full -digits 3 > $stage_dir/setup_after.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
 set file [open $stage_dir/added.txt w]
 foreach inst $added {
   lassign [$inst getLocation] x y

@@ -39,32 +39,74 @@ module eco1_patch (
 );
 
   logic        write_pulse;
+  logic        write_window;
   logic        read_id;
-  logic [23:0] count_following;
-  logic [23:0] window_next;
+  logic        count_ones;
+  logic        full_by_window;
+  logic        full_by_data;
+  logic        window_full;
   logic        read_data_1_set;
   logic        read_data_8_set;
   logic        accept_set;
+
+  // a >= b as a tree of greater and equal pairs, from the bits up
+  function automatic logic at_least(input logic [23:0] a, input logic [23:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      greater[bit_index] = a[bit_index] & ~b[bit_index];
+      equal[bit_index] = ~(a[bit_index] ^ b[bit_index]);
+    end
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int low = 0; low < 32; low = low + 2 * width) begin
+        greater[low] = greater[low+width] | (equal[low+width] & greater[low]);
+        equal[low] = equal[low+width] & equal[low];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
+  // a + 1 == b in 24 bits: bit i of a and b differs exactly where a carry arrives, and the carry
+  // into bit i is a[i-1] & ~b[i-1] if the sum is to hold
+  function automatic logic one_below(input logic [23:0] a, input logic [23:0] b);
+    return &((a ^ b) ~^ {a[22:0] & ~b[22:0], 1'b1});
+  endfunction
 
   // register writes
   assign write_pulse = write_sync ^ write_seen;
   assign auto_snapshot_next = write_pulse & (write_address == 7'h02) ? write_data[1] : auto_snapshot;
   assign moments_ack_next = write_pulse & (write_address == 7'h01) & write_data[5];
 
-  // The window's next value is decoded here, since the 1.0 write decode reaches the window
+  // The window's write is decoded here, since the 1.0 write decode reaches the window
   // registers' next-state nets through its fanout to every setting, 8.8 ns after the clock.
-  assign window_next = write_pulse & (write_address == 7'h20) ? write_data[23:0] : moment_window;
+  assign write_window = write_pulse & (write_address == 7'h20);
 
   // snapshots
-  assign take = snapshot_product | auto_take;
-  assign moments_ready_next = take | (moments_ready & ~moments_ack);
+  assign moments_ready_next = snapshot_product | auto_take | (moments_ready & ~moments_ack);
 
   // Without a snapshot the count's next value is the count plus an accepted strobe, and with one
   // the ready flag stops the automatic snapshot, so the compare need not wait for the snapshot
   // enable's wide fanout, which sets the count registers' own next-state nets.
-  assign count_following = count + {23'd0, accept_register};
-  assign auto_take_next = auto_snapshot_next & (window_next != 24'd0) & ~moments_ready_next
-                          & (count_following >= window_next);
+  // The count is compared with the window register and with the SPI write data side by side, and
+  // the write decode only selects between the results. Compared after the select, the decode
+  // crossed from the south strip to the north strip ahead of a 24-bit compare and missed setup by
+  // 1.754 ns (run eco1-9).
+  // The count plus one reaches a value at or above the window if the count already does, unless
+  // it wraps to zero, or if it equals the window. The compare is a tree, and the equality checks
+  // each bit against the carry that it would need, so neither waits for a carry chain.
+  assign count_ones = &count;
+  assign full_by_window = (moment_window != 24'd0)
+                          & (accept_register ? (at_least(count, moment_window) & ~count_ones)
+                                               | one_below(count, moment_window)
+                                             : at_least(count, moment_window));
+  assign full_by_data = (write_data != 24'd0)
+                        & (accept_register ? (at_least(count, write_data) & ~count_ones)
+                                             | one_below(count, write_data)
+                                           : at_least(count, write_data));
+  assign window_full = write_window ? full_by_data : full_by_window;
+  assign auto_take_next = auto_snapshot_next & ~moments_ready_next & window_full;
   assign accept_set = valid_operand & auto_take_next;
 
   // read-back: ID 0x54424302, CONTROL[1] and STATUS[8]
@@ -96,6 +138,14 @@ module eco1_patch (
     .A(accept_old),
     .B(accept_set),
     .X(accept)
+  );
+
+  // The snapshot enable drives the 1.0 enable tree of every accumulator and snapshot register
+  // alone, from one gate beside the tree's first buffer.
+  sg13g2_or2_2 u_take (
+    .A(snapshot_product),
+    .B(auto_take),
+    .X(take)
   );
 
 endmodule

@@ -11,7 +11,7 @@ hierarchy -check -top eco1_patch
 synth -top eco1_patch -flatten -noabc
 opt -purge
 
-# the same cells and ABC script as the 1.0 synthesis, with the scan twins and delay cells left out
+# the same cells as the 1.0 synthesis, with the scan twins and delay cells left out
 set dont_use {}
 foreach cell [concat $dont_use_cells $synth_dont_use_cells] {
   lappend dont_use -dont_use $cell
@@ -19,9 +19,12 @@ foreach cell [concat $dont_use_cells $synth_dont_use_cells] {
 regexp {create_clock\s+-name\s+clk_core\s+-period\s+([0-9.]+)} [read [open $::env(FUNC_SDC)]] -> period
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
-puts $constraints "set_load 6.0"
+puts $constraints "set_load 25.0"
 close $constraints
-abc -script $::env(ABC_SCRIPT) -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D [expr {round($period * 1000)}]
+# The patch is mapped for delay with a quarter of the clock period for its logic, since its paths also
+# carry the clock-to-output time, the taps and wires across the core. The 1.0 script, which maps for
+# area, chose ripple compares that left the snapshot decision 3.7 ns short before repair (run eco1-10).
+abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D [expr {round($period * 250)}]
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 splitnets -ports

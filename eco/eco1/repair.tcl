@@ -55,7 +55,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set inst [lindex [get_cells -of_objects $pin] 0]
-      if {![string match eco1_* [get_full_name $inst]]} continue
+      if {![regexp {^(eco1_|u_core\.u_registers\.(auto_snapshot|moments_ack)\$|u_core\.u_moments\.(ready|auto_take)\$)} [get_full_name $inst]]} continue
       set larger [larger_cell [get_name [get_property $inst liberty_cell]]]
       if {$larger eq ""} continue
       replace_cell $inst [lindex [get_lib_cells */$larger] 0]
@@ -68,8 +68,58 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {$changed == 0} break
 }
 puts "ECO cells sized up for setup: $sized"
-if {$sized > 0} {
-  legalize_new_cells [lsort -unique $sized_cells]
+
+# Design rules and slow 1.0 stages. No 1.0 cell may change, so a driver over its slew limit, or the
+# slowest combinational stage of a failing setup path, gets a sg13g2_buf_4 beside it for all its
+# loads. The ECO's wires beside 1.0 nets add coupling: the soft reset's decode gate, at 2.49 ns
+# against 2.507 ns in 1.0, reached 2.66 ns, and the read multiplexer lost 0.12 ns (run eco1-11). Only
+# the functional session at the slow corner buffers, and the sessions after it repair hold.
+set buffered {}
+if {$name eq "func_slow"} {
+  set report $stage_dir/${name}_electrical_before.txt
+  report_check_types -max_slew -violators > $report
+  set drivers [electrical_drivers $report]
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
+    set slowest ""
+    set slowest_slew 0.6
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [pin_iterm $pin]
+      if {[[[$inst getInst] getMaster] isSequential]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $slowest_slew} {
+        set slowest [get_full_name $pin]
+        set slowest_slew $slew
+      }
+    }
+    if {$slowest ne ""} {
+      lappend drivers $slowest
+    }
+  }
+  foreach driver [lsort -unique $drivers] {
+    set pin [get_pins $driver]
+    if {[regexp {^(u_pad_|clkbuf_|clock_|shift_clock|u_core\.u_clocking\.)} $driver]} continue
+    set cell_name eco1_${name}_drive_[llength $buffered]
+    set location [lrange [[pin_iterm $pin] getAvgXY] 1 2]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+      -location [lmap value $location {expr {$value / 1000.0}}] -buffer_name $cell_name -net_name $cell_name
+    puts [format "buffer %s after %s, edge %.3f ns" $cell_name $driver [get_property $pin slew_max]]
+    set found ""
+    foreach iterm [[[pin_iterm $pin] getNet] getITerms] {
+      if {[string match ${cell_name}* [[$iterm getInst] getName]]} {
+        set found [$iterm getInst]
+      }
+    }
+    if {$found eq ""} {
+      error "no buffer $cell_name on $driver"
+    }
+    lappend buffered $found
+  }
+}
+puts "drivers buffered: [llength $buffered]"
+if {$sized > 0 || [llength $buffered] > 0} {
+  legalize_new_cells [lsort -unique [concat $sized_cells $buffered]]
 }
 
 # Hold: a delay cell at the first input of an ECO cell on each path short of 0.05 ns, else at its
