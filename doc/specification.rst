@@ -1100,14 +1100,24 @@ sign-off compares the final database with.
 
 The netlist change is written as a small module, ``eco/eco1/patch.sv``,
 whose inputs are nets that the 1.0 database already has: register outputs,
-the next-state nets of the MOMENT_WINDOW registers, and the old D nets of the
-registers whose next state changes. The patch forms the count's next value
-itself, as the count plus an accepted strobe. The count registers' own
-next-state nets wait for the snapshot enable's fanout to 528 registers,
-about 5.3 ns at the slow corner, and a compare behind them missed setup by
-1.8 ns (run eco1-6). The two agree whenever the automatic snapshot can be
-taken, since a snapshot sets the ready flag that blocks the next one. It is synthesized with the
-same cells and ABC script as the design and inserted by
+the SPI write address and data, and the old D nets of the registers whose
+next state changes. The patch forms the count's next value itself, as the
+count plus an accepted strobe. The count registers' own next-state nets wait
+for the snapshot enable's fanout to 528 registers, about 5.3 ns at the slow
+corner, and a compare behind them missed setup by 1.8 ns (run eco1-6). The
+two agree whenever the automatic snapshot can be taken, since a snapshot
+sets the ready flag that blocks the next one.
+
+The count and the count plus one are compared with the window register and
+with the SPI write data side by side, and the write decode only selects
+between the two results, so the decode's path from the south strip carries
+no compare behind it. The compares are trees of greater and equal pairs. The
+count plus one reaches the window if the count already does and does not
+wrap, or if it equals the window, which holds where every bit of the count
+differs from the window's exactly where a carry would arrive. Neither needs a
+carry chain. Compared after the select with ripple compares, the decision
+missed setup by 1.754 ns (run eco1-9). The patch is mapped by ABC for delay
+with a quarter of the clock period, with the design's cells, and inserted by
 ``eco/eco1/insert.tcl``, which finds every object by its register name.
 
 - A register whose next state changes (``rd_data[0]``, ``rd_data[1]``,
@@ -1116,44 +1126,62 @@ same cells and ABC script as the design and inserted by
   an input through one kit gate placed beside the register. The old next
   states of ``rd_data`` and ``accept`` already use their paths' time,
   including the shift-mode hold cells on the read-back, and a cone of two
-  gates there cost 0.47 ns (run eco1-6). The loads of ``snapshot_product`` move to ``take``, all but the
-  scan path.
+  gates there cost 0.47 ns (run eco1-6). The loads of ``snapshot_product``
+  move to ``take``, all but the scan path. ``take`` is a kit OR gate beside
+  the first buffer of the 1.0 enable tree, with no other load.
 - The four new registers (``auto_snapshot``, ``moments_ack``, the moments'
   ``ready`` and ``auto_take``) are scan flops of the same cell as their
-  neighbour in the same always block, with its clock leaf, reset and scan
-  enable, and each goes into the chain ahead of that neighbour.
+  neighbour in the same always block, and each goes into the chain ahead of
+  that neighbour. Their clock, reset and scan enable pins join the trees
+  that feed the neighbour's pins, on the nearest net of each tree that has
+  room under the fanout limit of 8, and for the clock only on leaf nets.
 - The decode of the read address reads seven copies of ``read_address``,
   loaded from the same next-state nets. The read multiplexer's worst path
   starts at ``read_address`` with 0.015 ns to spare, and any load on those
-  outputs or on their clock leaf took it below 0. The copies share the clock
-  leaf of ``rd_data[10]``, which that path captures, and form one run of the
-  chain ahead of ``auto_snapshot``.
-- Every other tap on a net that keeps its 1.0 loads goes through a
+  outputs took it below 0. The copies take leaves of ``rd_data[10]``'s
+  clock tree with room, nearest that register, which the path captures, and
+  form one run of the chain ahead of ``auto_snapshot``.
+- Every tap on a net that keeps its 1.0 loads goes through a
   ``sg13g2_buf_1`` beside the net's driver, so that the 1.0 paths see one
   more pin and no new wire.
-- A new cell takes the nearest run of fill cells in a row that is wide
-  enough for it, near the mean place of the pins on its nets. The fill
-  cells under it are taken out, no other cell moves, and fill is drawn again
-  in the sites left over after routing.
+- A patch cell is placed where its nets pull it: each net towards the mean
+  of its other pins, a 1.0 net towards its driver, and the SPI write data,
+  address and window nets, which change only on a register write, with a
+  quarter of the weight. A new cell takes the nearest run of fill cells in a
+  row that is wide enough for it. The fill cells under it are taken out, no
+  other cell moves, and fill is drawn again in the sites left over after
+  routing.
+- Once every new net has a global route, the resizer repairs design rules
+  and setup of the patch on global-routing parasitics to a margin of
+  0.3 ns, with every 1.0 cell and net held. The global router takes patch
+  nets around the 1.0 wires at up to four times their half perimeter, and on
+  placement parasitics the decision read 3.3 ns better than on the routed
+  wires (run eco1-10). Cells that the resizer sizes or adds are placed in
+  fill again, and the round repeats until nothing changes.
 
 The nets whose cells changed are routed again incrementally, with the
 antenna rounds of 1.0. Repair then runs on the extracted wires in four
-sessions of one mode and one corner each. It may size ECO cells for setup
-and puts hold delay cells at the first ECO cell on a failing path, so that
-the 1.0 paths through the same endpoint keep their delay. The nets that
-repair changed are routed again, and the final stage writes the database
-and the timing of each mode and corner in a session of its own, as the
-sign-off times them. With both corners loaded, 1.0's final report shows the
-readout outputs at −4.72 ns against ``clk_rd``, where the sign-off measures
+sessions of one mode and one corner each. It may size ECO cells and the new
+registers for setup. In the functional session at the slow corner, a driver
+over its slew limit and the slowest combinational stage of a failing setup
+path get a ``sg13g2_buf_4`` beside them, since no 1.0 cell may change: the
+ECO's wires beside 1.0 nets add coupling, which took the soft reset's decode
+gate from 2.49 ns to 2.66 ns against a limit of 2.507 ns (run eco1-11).
+Hold delay cells go at the first ECO cell on a failing path, so that the 1.0
+paths through the same endpoint keep their delay. The nets that repair
+changed are routed again, and the final stage writes the database and the
+timing of each mode and corner in a session of its own, as the sign-off
+times them. With both corners loaded, 1.0's final report shows the readout
+outputs at −4.72 ns against ``clk_rd``, where the sign-off measures
 +0.197 ns. The GDS is streamed, sealed and filled as for 1.0.
 
 Netlist change
 --------------
 
-The figures are those of ECO run eco1-8 (commit 2aef0e7), which the
+The figures are those of ECO run eco1-11 (commit 79cbc98), which the
 frozen check of its sign-off counted as given below.
 
-.. list-table:: Netlist change of run eco1-8
+.. list-table:: Netlist change of run eco1-11
    :header-rows: 1
    :widths: 30 12 58
 
@@ -1162,40 +1190,47 @@ frozen check of its sign-off counted as given below.
      - placed
    * - new registers
      - 4
-     - in the nearest free run to the neighbour whose clock leaf they share
+     - in the nearest free run to the neighbour whose clock tree they share
    * - copies of ``read_address``
      - 7
-     - near ``rd_data[10]``, on its clock leaf
+     - near ``rd_data[10]``, on leaves of its clock tree
    * - patch gates
-     - 388
-     - at the mean place of the pins on their nets, the four last gates beside their registers
+     - 328
+     - where their nets pull them, the five last gates beside their loads
    * - tap buffers
-     - 53
+     - 84
      - beside the driver of the tapped net
+   * - resizer buffers
+     - 1
+     - in the nearest free run
+   * - design-rule and slow-stage buffers
+     - 2
+     - beside the 1.0 driver
    * - hold delay cells
-     - 9
+     - 1
      - at the first ECO gate on the failing path
    * - 1.0 cells removed or moved
      - 0
      - no 1.0 gate became dead
    * - fill cells taken out
-     - 820
+     - 711
      - not counted by the frozen check, drawn again after routing
 
-The frozen check of run eco1-8 counted 461 cells added, none removed,
-resized or moved, and 1,091 nets rerouted.
+The frozen check counted 427 cells added, none removed, resized or moved,
+and 969 nets rerouted: 427 new nets and about 550 1.0 nets, 28 of them
+clock leaves, whose wires the detailed router moved to make room.
 
 The first complete ECO trial (run eco1-2) added 241 cells and rerouted 117
 nets, and the configuration's goals are twice those figures: at most 482
-cells added and 234 nets rerouted, and no cell moved.
+cells added and 234 nets rerouted, and no cell moved. That trial's new nets
+were left unrouted by the fault that the sign-off found in run eco1-5, so its
+117 counted none of them. Every routed ECO since adds a new net for each new
+cell, and the goal of 234 stays unmet in ``signoff/pending``.
 
-Open: the functional setup at the slow corner. The automatic snapshot's
-decision runs from the write request's synchronizer through the window's
-write decode, the 24-bit compare and the accept stage, across the chip from
-the registers in the south strip to the moments in the north strip, and the
-ECO's wires beside the read multiplexer took 0.11 ns from a 1.0 path that
-had 0.015 ns. The nets rerouted (1,091) exceed the goal of 234, and five
-pins miss their slew limit and 13 drivers their fanout limit, since the
-ECO's repair has no design-rule step. These stand in ``signoff/pending``. Run eco1-8's own final report gives −1.128 ns at ``accept``.
-The three approaches tried on the decision path are in records eco1-6 to
-eco1-8.
+Open: the functional setup at the slow corner, −0.060 ns at one endpoint
+in run eco1-11. The path runs from ``auto_take`` through the new ``take``
+gate into the 1.0 enable tree, whose ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+drive up to 0.25 pF and may not change; the gate costs 0.20 ns over 1.0,
+where the tree started at the ``snapshot_product`` register. The three
+approaches tried on the snapshot path are in records eco1-8, eco1-10 and
+eco1-11.

@@ -69,6 +69,8 @@ eco1-6     ECO repair, err  -1.606    -2.81      -         -         -      -   
 eco1-7     ECO repair       -0.690    -1.10      0.050     -         -      -             b942056 + patch edits
 eco1-8     ECO sign-off     -1.128    -2.071     0.050     -         0      -             2aef0e7
 eco1-9     ECO, partial     -1.754    -3.764     0.050     -         -      -             d051d42
+eco1-10    ECO final        -1.186    -2.53      0.050     -         -      -             d051d42 + patch edits
+eco1-11    ECO final        -0.060    -0.06      0.050     -         -      -             79cbc98
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -148,4 +150,5 @@ release 1.1 ECO; its slacks are those of its final report in one-corner sessions
 clean-7's. The eco1 rows are trials of ``make eco1`` on that database (records eco1-2 to eco1-5),
 whose slack is the functional mode's at the slow corner and hold the shift mode's at the fast corner,
 each from a session with one corner, after the repair stage (eco1-5 from its final stage, with its new
-nets unrouted). eco1-1 and eco1-6 stopped in a repair session.
+nets unrouted). eco1-1 and eco1-6 stopped in a repair session. The eco1-10 and eco1-11 rows are from
+the final stage's one-corner sessions (records eco1-10 and eco1-11).
