@@ -71,6 +71,7 @@ eco1-8     ECO sign-off     -1.128    -2.071     0.050     -         0      -   
 eco1-9     ECO, partial     -1.754    -3.764     0.050     -         -      -             d051d42
 eco1-10    ECO final        -1.186    -2.53      0.050     -         -      -             d051d42 + patch edits
 eco1-11    ECO final        -0.060    -0.06      0.050     -         -      -             79cbc98
+clean-8    whole sign-off   -0.060    -0.060     0.050     0         0      2,014,053     79cbc98, clean clone
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -151,4 +152,6 @@ clean-7's. The eco1 rows are trials of ``make eco1`` on that database (records e
 whose slack is the functional mode's at the slow corner and hold the shift mode's at the fast corner,
 each from a session with one corner, after the repair stage (eco1-5 from its final stage, with its new
 nets unrouted). eco1-1 and eco1-6 stopped in a repair session. The eco1-10 and eco1-11 rows are from
-the final stage's one-corner sessions (records eco1-10 and eco1-11).
+the final stage's one-corner sessions (records eco1-10 and eco1-11). The clean-8 row is ``make signoff``
+of commit 79cbc98 from an empty build folder, both releases (record clean-8); its figures are those
+of the release 1.1 database, and its 1.0 database gave clean-7's.

@@ -64,17 +64,18 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. Run clean-7, `make signoff` on a clean clone of commit 624f13f, ended
-SIGNOFF OPEN with 28 checks passed and only the routing row open: setup and hold met in both modes at
-every corner, electrical and clock slew clean, DRC, LVS, antennas and both IR cases clean, and the
-record of excepted endpoints matched. The routing row's `top_layer` item counts the ports' own
-TopMetal2 pins over the bond pads as 60 nets above Metal5. The routed database has no signal wire
-on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending` with a `tool:` reason, and
-the floorplan check's routing-layer line stands in for it. The project's own checks (shift IR case,
-shift and reset simulations, measurements, floorplan and clock checks) and every hand-off
-read-back check passed in the same run (record clean-7).
+The design is not signed off. Run clean-8, `make signoff` on a clean clone of commit 79cbc98, rebuilt
+release 1.0 with clean-7's figures and then the release 1.1 ECO. 1.0 ended SIGNOFF OPEN with 29 checks
+passed and only the routing row open: setup and hold met in both modes at every corner, electrical and
+clock slew clean, DRC, LVS, antennas and both IR cases clean. The routing row's `top_layer` item counts
+the ports' own TopMetal2 pins over the bond pads as 60 nets above Metal5. The routed database has no
+signal wire on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending` with a `tool:` reason,
+and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 27 checks
+passed, and open on the same routing row, one setup endpoint (−0.060 ns) and its rerouted-net goal
+(section Release 1.1). The project's own checks and every hand-off read-back check passed on both
+final databases in the same run (record clean-8).
 
-`.ci/run` passed on a clean clone of commit 624f13f with an empty HOME in 835 s.
+`.ci/run` passed on a clean clone of commit c857674 with an empty HOME in 588 s.
 
 ## Release 1.0
 
@@ -101,47 +102,66 @@ hand-off read-back checks passed in run clean-7.
 Release 1.1 adds automatic moment snapshots (CONTROL.AUTO_SNAPSHOT, STATUS.MOMENTS_READY,
 COMMAND.MOMENTS_ACK, ID 0x54424302) as an ECO on the release 1.0 final database. The 1.0 RTL and flow
 stay as they are. The RTL and test change is `eco/eco1/release-1.1.patch`, applied by make to a copy
-of the sources, and `make eco1` inserts the netlist change into the 1.0 database by query, routes the
-changed nets, repairs in one-corner sessions, and writes the final database and GDS under
-`build/prairie_tbc_eco1/`. Its sign-off configuration is `signoff/prairie_tbc_eco1.toml`, with a
-frozen table on the 1.0 final database and its own goals. The method and the netlist change are in
-*Prairie-TBC specification* (Release 1.1), the registers in *Prairie-TBC interface* and the
-integration notes in *Prairie-TBC integration* (Release 1.1).
+of the sources, and `make eco1` inserts the netlist change into the 1.0 database by query, repairs it
+on global-routing parasitics, routes the changed nets, repairs in one-corner sessions, and writes the
+final database and GDS under `build/prairie_tbc_eco1/`. Its sign-off configuration is
+`signoff/prairie_tbc_eco1.toml`, with a frozen table on the 1.0 final database and its own goals. The
+method and the netlist change are in *Prairie-TBC specification* (Release 1.1), the registers in
+*Prairie-TBC interface* and the integration notes in *Prairie-TBC integration* (Release 1.1).
 
-The figures are those of ECO run eco1-8 (commit 2aef0e7) on the 1.0 database that `make gds` rebuilt
-in the same build folder (run base-8, whose final slacks equal clean-7's), and of the sign-off run on
-its result (record eco1-8). They are not from a clean `make signoff`.
+![layout 1.1](runs/layout-1.1.png)
 
-| target | specification | 1.0 (clean-7) | 1.1 (eco1-8) | 1.1 state |
+The figures are those of run clean-8: `make signoff` on a clean clone of commit 79cbc98 with an empty
+build folder, which rebuilt 1.0 and then the ECO (record clean-8). Its 1.0 database gave clean-7's
+figures at every stage.
+
+| target | specification | 1.0 (clean-8) | 1.1 (clean-8) | 1.1 state |
 |---|---|---|---|---|
-| setup, every mode and corner | slack not negative | +0.015 ns | −1.128 ns (functional, slow; 8 endpoints, the automatic snapshot's decision and one 1.0 read-back path) | open |
+| setup, every mode and corner | slack not negative | +0.015 ns | −0.060 ns (functional, slow; 1 endpoint, `auto_take` through the new `take` gate into the 1.0 enable tree) | open |
 | hold, every mode and corner | slack not negative | +0.050 ns | +0.050 ns (shift, fast), +0.066 ns (functional, fast) | met |
-| slew, capacitance, fanout | Liberty and SDC limits | none over | 5 slew pins (2.984 ns against 2.507 ns), 13 drivers over a fanout of 8 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | none over | none over | met |
 | frozen: ports, pins, pin order, outline, placement | unchanged | - | unchanged; 0 cells moved or removed | met |
-| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 461 added, 1,091 nets rerouted | rerouted open |
-| equivalence and RTL match | proved | passed | 2 registers differed in eco1-8 (`accept`, `auto_take`); with the compare fixed, both passed in the partial run eco1-9 | met in eco1-9 |
+| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 427 added, 969 nets rerouted | rerouted open |
+| equivalence and RTL match | proved | passed | passed | met |
 | bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 86.7%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 93.3%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
 | clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.975 ns, 0.492 ns | met |
-| scan chain balance | within 5% | 615 to 636, 3.4% | 615 to 637, 3.6% | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.981 ns, 0.493 ns | met |
+| scan chain balance | within 5% | 615 to 636, 3.3% | 615 to 637, 3.5% | met |
 | shift simulation, memory BIST, reset simulation | pass | pass | pass (ID 0x54424302) | met |
-| static IR drop, both workloads | 1.6% | 0.44%, 0.21% | 0.44% at 67.8 mW, 0.21% at 55.9 mW | met |
+| static IR drop, both workloads | 1.6% | 0.44% at 67.6 mW, 0.21% at 56.0 mW | 0.44% at 67.8 mW, 0.23% at 55.8 mW | met |
 | DRC, LVS, antennas | clean | clean | clean | met |
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
-| sign-off record | a `--record` row | present | no row | open |
+| sign-off record | a `--record` row | present | recorded by clean-8, its first whole run | met |
 
-`.ci/run` passed on a clean clone of commit ebb2696 with an empty HOME in 632 s.
+Release 1.1 is commit 79cbc98 and its run clean-8: `make signoff` on a clean clone with an empty build
+folder, then `signoff run --release` on both configurations, each with its own `--out`, in the same
+clone (1.0's started once its GDS was built, beside the later steps of `make signoff`). The four
+verdicts, as printed:
 
-**Release 1.1 is not made and the ECO is not signed off.** Its sign-off run on eco1-8 printed `SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 24 passed;
-failed: equiv, rtl, slack, electrical, goals, record; open: routing; not applicable: rebuilt, levels,
-faults`. Each miss stands in `signoff/pending` with its figure and cause, and the records eco1-2 to
-eco1-8 give the attempts. The patch's compare was corrected after that run, and ECO run eco1-9 of
-commit d051d42, judged by a partial sign-off run (record eco1-9), passed equivalence, the RTL match and
-the frozen check (438 cells added, 0 moved), with setup at −1.754 ns and 951 nets rerouted. No clean `make signoff` of both releases has been run, the release 1.1
-runs (`make signoff` on a clean clone, then `--release` on both configurations) have not been made,
-and the hand-off views of 1.1 in `build/handoff-1.1/` (`make eco1-handoff`, 21 views, every
-read-back check passed on eco1-8) are those of this unclosed database.
+```
+SIGNOFF OPEN prairie_tbc-func (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 27 passed; open: routing, slack, goals; not applicable: rebuilt, levels, faults, record
+SIGNOFF FAIL prairie_tbc-func (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 28 passed; failed: routing, slack, goals; not applicable: rebuilt, levels, faults
+```
+
+The first two are `make signoff`'s, the last two the release runs'. The ECO's sign-off in
+`make signoff` recorded its figures, since the configuration had no row yet, and its release run
+compared them (record passed). The project's own scripts and the hand-off read-back checks passed on
+both final databases in the same run (record clean-8).
+
+| open row | figure | cause |
+|---|---|---|
+| 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
+| 1.1 slack | −0.060 ns, functional setup at the slow corner, 1 endpoint (`auto_take` to `count[18]`) | the new `take` gate (0.20 ns) ahead of the 1.0 enable tree, whose buffers may not change; three attempts on the snapshot path in records eco1-8, eco1-10 and eco1-11 |
+| 1.1 goals, `nets_rerouted` | 969 against at most 234 | the goal doubles trial eco1-2, whose 241 new nets were open and not counted; 427 new nets and about 550 1.0 nets that the router moved |
+
+**Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row, one
+setup endpoint short by 0.060 ns and the rerouted-net goal. The hand-off views of 1.1 are in
+`build/handoff-1.1/` (`make eco1-handoff`, 21 views, every read-back check passed in clean-8).
+`.ci/run` passed on a clean clone of commit c857674 with an empty HOME in 588 s.
+
 
 ## Building
 
