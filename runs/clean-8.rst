@@ -9,8 +9,8 @@ configuration with its own ``--out`` in the same clone: 1.0's from 04:08, once i
 were built, beside the later steps of ``make signoff``, and 1.1's from 05:15, once the ECO's sign-off
 run had written its record.
 
-The 1.0 stages gave clean-7's figures at every stage (final setup +0.015 ns, hold +0.050 ns), and the
-ECO gave those of trial eco1-11 (its final DEF is the same file).
+The 1.0 sign-off gave clean-7's figures (setup +0.015 ns, hold +0.050 ns, record check passed), and
+the ECO gave those of trial eco1-11 (its final DEF is the same file).
 
 .. code-block:: text
 

@@ -75,7 +75,7 @@ passed, and open on the same routing row, one setup endpoint (−0.060 ns) and i
 (section Release 1.1). The project's own checks and every hand-off read-back check passed on both
 final databases in the same run (record clean-8).
 
-`.ci/run` passed on a clean clone of commit c857674 with an empty HOME in 588 s.
+`.ci/run` passed on a clean clone of commit a57ad94 with an empty HOME in 610 s (and on c857674, whose code is 79cbc98's, in 588 s).
 
 ## Release 1.0
 
@@ -113,7 +113,7 @@ method and the netlist change are in *Prairie-TBC specification* (Release 1.1), 
 
 The figures are those of run clean-8: `make signoff` on a clean clone of commit 79cbc98 with an empty
 build folder, which rebuilt 1.0 and then the ECO (record clean-8). Its 1.0 database gave clean-7's
-figures at every stage.
+sign-off figures, and the 1.0 record check passed.
 
 | target | specification | 1.0 (clean-8) | 1.1 (clean-8) | 1.1 state |
 |---|---|---|---|---|
@@ -160,7 +160,7 @@ both final databases in the same run (record clean-8).
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row, one
 setup endpoint short by 0.060 ns and the rerouted-net goal. The hand-off views of 1.1 are in
 `build/handoff-1.1/` (`make eco1-handoff`, 21 views, every read-back check passed in clean-8).
-`.ci/run` passed on a clean clone of commit c857674 with an empty HOME in 588 s.
+`.ci/run` passed on a clean clone of commit a57ad94 with an empty HOME in 610 s (and on c857674, whose code is 79cbc98's, in 588 s).
 
 
 ## Building
