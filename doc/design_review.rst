@@ -124,5 +124,5 @@ the release run of the ECO's configuration on its result.
    * - DR-15
      - serious
      - Inserting the changed registers with their cones as new cells. A register whose next state changes (rd_data[0], [1] and [8] for the ID, CONTROL and STATUS read-back, the moments' accept) would either move under its 1.0 name or be removed under a new one, and the frozen placement check fails. A moved register also leaves its clock leaf and chain position, with the tree's skew already at 0.656 ns of 0.7 ns in the clock check.
-     - A changed register keeps its cell, name and place, and only its D pin moves to the new cone. New cells are the four new registers, the copies of read_address that the decode reads, the patch gates, tap buffers, repair buffers and hold delay cells. No 1.0 gate became dead, so none was removed and the frozen table lists no exception.
+     - A changed register keeps its cell, name and place, and only its D pin moves to the new cone. New cells are the four new registers, the copies of read_address that the decode reads, the patch gates, tap buffers, repair buffers and hold delay cells. The new snapshot enable gate drives the net of the 1.0 enable tree's first buffer, which the snapshot register drove alone, so that buffer is dead and is removed, the frozen table's one exception.
      - Frozen check of clean-8: ports, pins, pin order, outline and placement unchanged, 0 cells moved or removed, 427 added. Clock check on the 1.1 final database: insertion 2.981 ns, skew 0.493 ns. Chains 615 to 637 flops (3.5%). Equivalence and the RTL match pass. Open in the same run: setup at one endpoint (−0.060 ns, the new snapshot enable into the 1.0 enable tree) and the nets-rerouted goal (969 against 234), both listed in ``signoff/pending``.

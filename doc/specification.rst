@@ -1126,9 +1126,13 @@ with a quarter of the clock period, with the design's cells, and inserted by
   an input through one kit gate placed beside the register. The old next
   states of ``rd_data`` and ``accept`` already use their paths' time,
   including the shift-mode hold cells on the read-back, and a cone of two
-  gates there cost 0.47 ns (run eco1-6). The loads of ``snapshot_product``
-  move to ``take``, all but the scan path. ``take`` is a kit OR gate beside
-  the first buffer of the 1.0 enable tree, with no other load.
+  gates there cost 0.47 ns (run eco1-6). ``snapshot_product`` drove only
+  the first buffer of the 1.0 enable tree, apart from the scan
+  path. ``take`` is a kit OR gate placed in that buffer's sites, and drives
+  the buffer's net in its place. The buffer is then dead and is removed,
+  the one exception of the frozen table. With the gate ahead of the buffer,
+  the two took 0.59 ns and the path from ``auto_take`` missed setup by
+  0.060 ns (run clean-8).
 - The four new registers (``auto_snapshot``, ``moments_ack``, the moments'
   ``ready`` and ``auto_take``) are scan flops of the same cell as their
   neighbour in the same always block, and each goes into the chain ahead of
@@ -1178,10 +1182,10 @@ outputs at −4.72 ns against ``clk_rd``, where the sign-off measures
 Netlist change
 --------------
 
-The figures are those of ECO run eco1-11 (commit 79cbc98), which the
-frozen check of its sign-off counted as given below.
+The figures are those of ECO run eco1-12, which the frozen check of its
+sign-off counted as given below.
 
-.. list-table:: Netlist change of run eco1-11
+.. list-table:: Netlist change of run eco1-12
    :header-rows: 1
    :widths: 30 12 58
 
@@ -1207,30 +1211,37 @@ frozen check of its sign-off counted as given below.
      - 2
      - beside the 1.0 driver
    * - hold delay cells
-     - 1
+     - 2
      - at the first ECO gate on the failing path
-   * - 1.0 cells removed or moved
+   * - 1.0 cells removed
+     - 1
+     - the first buffer of the snapshot enable's tree, dead once ``take``
+       drives its net
+   * - 1.0 cells moved
      - 0
-     - no 1.0 gate became dead
+     -
    * - fill cells taken out
      - 711
      - not counted by the frozen check, drawn again after routing
 
-The frozen check counted 427 cells added, none removed, resized or moved,
-and 969 nets rerouted: 427 new nets and about 550 1.0 nets, 28 of them
-clock leaves, whose wires the detailed router moved to make room.
+The frozen check counted 428 cells added, one removed, none resized or
+moved, and 1,027 nets rerouted: 427 new nets and 600 1.0 nets, 50 of them
+clock nets, whose pins changed or whose wires the detailed router moved to
+make room.
 
 The first complete ECO trial (run eco1-2) added 241 cells and rerouted 117
 nets, and the configuration's goals are twice those figures: at most 482
 cells added and 234 nets rerouted, and no cell moved. That trial's new nets
 were left unrouted by the fault that the sign-off found in run eco1-5, so its
 117 counted none of them. Every routed ECO since adds a new net for each new
-cell, and the goal of 234 stays unmet in ``signoff/pending``.
+cell, and the 241 new nets of eco1-2's own patch already exceed 234, so the
+goal stays unmet in ``signoff/pending``. Holding the 1.0 wires while the
+changed nets are routed would leave only the new nets and the 1.0 nets
+whose pins changed, and has not been tried.
 
-Open: the functional setup at the slow corner, −0.060 ns at one endpoint
-in run eco1-11. The path runs from ``auto_take`` through the new ``take``
-gate into the 1.0 enable tree, whose ``sg13g2_buf_1`` and ``sg13g2_buf_2``
-drive up to 0.25 pF and may not change; the gate costs 0.20 ns over 1.0,
-where the tree started at the ``snapshot_product`` register. The three
-approaches tried on the snapshot path are in records eco1-8, eco1-10 and
-eco1-11.
+Functional setup at the slow corner is +0.102 ns in run eco1-12, on the
+1.0 read multiplexer's path from ``read_address`` into ``rd_data[5]``. The
+path from ``auto_take`` through ``take`` into the 1.0 enable tree, which
+missed by 0.060 ns in run clean-8, lost the tree's first buffer
+(record eco1-12). The earlier approaches on the snapshot path are in records
+eco1-8, eco1-10 and eco1-11.

@@ -16,10 +16,12 @@ synth = "build/prairie_tbc_eco1/synth/synth.v"
 odb = "build/prairie_tbc_eco1/final/final.odb"
 gds = "build/prairie_tbc_eco1/gds/prairie_tbc.gds"
 
-# The ECO adds cells in free sites and moves none of the 1.0 cells.
+# The ECO adds cells in free sites, moves none of the 1.0 cells and removes one dead gate.
 [frozen]
 start = "build/prairie_tbc/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_core.u_moments.snapshot_product_sg13g2_buf_1_A"]
+reason = "the first buffer of the snapshot enable's tree, which the snapshot register drove alone, is dead once the new take gate drives the tree's net in its place, and is removed"
 
 [[goal]]
 figure = "cells_moved"

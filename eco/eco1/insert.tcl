@@ -272,16 +272,24 @@ foreach {name port} {u_core.u_registers.rd_data[0] read_data_0 u_core.u_register
   dict set taps $port $net
 }
 
-set take [odb::dbNet_create $block eco1_take]
-set moved 0
+# The snapshot register drove only the first buffer of the enable tree. The take gate drives that
+# buffer's net in its place, and the buffer is left dead. Ahead of the buffer, the gate and the buffer
+# took 0.59 ns, and the path from the automatic snapshot register missed setup by 0.060 ns (run clean-8).
+set first_loads {}
 foreach iterm [[dict get $taps snapshot_product] getITerms] {
   if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SCD"} continue
-  $iterm disconnect
-  $iterm connect $take
-  incr moved
+  lappend first_loads $iterm
 }
+set first_buffer [[lindex $first_loads 0] getInst]
+if {[llength $first_loads] != 1 || ![string match sg13g2_buf_* [[$first_buffer getMaster] getName]]} {
+  error "the snapshot register drives more than the enable tree's first buffer"
+}
+set take [[$first_buffer findITerm X] getNet]
+set take_place [$first_buffer getLocation]
+[$first_buffer findITerm A] disconnect
+[$first_buffer findITerm X] disconnect
 dict set taps take $take
-puts "loads moved from the snapshot register to the new enable: $moved"
+puts "enable tree net [$take getName] moved from [$first_buffer getName] to the take gate"
 
 # patch cells and their inner nets
 foreach port $patch_ports {
@@ -355,11 +363,7 @@ set inst [$block findInst eco1_u_take]
 if {$inst eq "NULL"} {
   error "the patch has no cell u_take"
 }
-foreach iterm [$take getITerms] {
-  if {[$iterm getInst] ne $inst} {
-    set place(eco1_u_take) [[$iterm getInst] getLocation]
-  }
-}
+set place(eco1_u_take) $take_place
 set patch_insts [lsearch -all -inline -not -exact $patch_insts $inst]
 # Each net pulls a cell towards the mean of its other pins, and a 1.0 net towards its driver alone.
 # The SPI write data and address and the window register change only on a register write, so their

@@ -141,7 +141,7 @@ module eco1_patch (
   );
 
   // The snapshot enable drives the 1.0 enable tree of every accumulator and snapshot register
-  // alone, from one gate beside the tree's first buffer.
+  // alone, from one gate in place of the tree's first buffer.
   sg13g2_or2_2 u_take (
     .A(snapshot_product),
     .B(auto_take),
