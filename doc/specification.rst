@@ -1183,7 +1183,8 @@ Netlist change
 --------------
 
 The figures are those of ECO run eco1-12, which the frozen check of its
-sign-off counted as given below.
+sign-off counted as given below. Run clean-9 gave the same database and
+figures.
 
 .. list-table:: Netlist change of run eco1-12
    :header-rows: 1
@@ -1239,7 +1240,7 @@ goal stays unmet in ``signoff/pending``. Holding the 1.0 wires while the
 changed nets are routed would leave only the new nets and the 1.0 nets
 whose pins changed, and has not been tried.
 
-Functional setup at the slow corner is +0.102 ns in run eco1-12, on the
+Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9, on the
 1.0 read multiplexer's path from ``read_address`` into ``rd_data[5]``. The
 path from ``auto_take`` through ``take`` into the 1.0 enable tree, which
 missed by 0.060 ns in run clean-8, lost the tree's first buffer

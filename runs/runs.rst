@@ -72,6 +72,8 @@ eco1-9     ECO, partial     -1.754    -3.764     0.050     -         -      -   
 eco1-10    ECO final        -1.186    -2.53      0.050     -         -      -             d051d42 + patch edits
 eco1-11    ECO final        -0.060    -0.06      0.050     -         -      -             79cbc98
 clean-8    whole sign-off   -0.060    -0.060     0.050     0         0      2,014,053     79cbc98, clean clone
+eco1-12    ECO final        0.102     0          0.050     -         -      -             5603e2f
+clean-9    whole sign-off   0.102     0          0.050     0         0      2,014,115     5603e2f, clean clone
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -154,4 +156,7 @@ each from a session with one corner, after the repair stage (eco1-5 from its fin
 nets unrouted). eco1-1 and eco1-6 stopped in a repair session. The eco1-10 and eco1-11 rows are from
 the final stage's one-corner sessions (records eco1-10 and eco1-11). The clean-8 row is ``make signoff``
 of commit 79cbc98 from an empty build folder, both releases (record clean-8); its figures are those
-of the release 1.1 database, and its 1.0 database gave clean-7's.
+of the release 1.1 database, and its 1.0 database gave clean-7's. The eco1-12 row is the sign-off's slack on trial t15,
+with the take gate in place of the enable tree's first buffer (record eco1-12). The clean-9 row is
+``make signoff`` of commit 5603e2f from an empty build folder, both releases (record clean-9), with
+the figures of the release 1.1 database.

@@ -64,16 +64,16 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. Run clean-8, `make signoff` on a clean clone of commit 79cbc98, rebuilt
+The design is not signed off. Run clean-9, `make signoff` on a clean clone of commit 5603e2f, rebuilt
 release 1.0 with clean-7's figures and then the release 1.1 ECO. 1.0 ended SIGNOFF OPEN with 29 checks
 passed and only the routing row open: setup and hold met in both modes at every corner, electrical and
 clock slew clean, DRC, LVS, antennas and both IR cases clean. The routing row's `top_layer` item counts
 the ports' own TopMetal2 pins over the bond pads as 60 nets above Metal5. The routed database has no
 signal wire on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending` with a `tool:` reason,
-and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 27 checks
-passed, and open on the same routing row, one setup endpoint (−0.060 ns) and its rerouted-net goal
-(section Release 1.1). The project's own checks and every hand-off read-back check passed on both
-final databases in the same run (record clean-8).
+and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 28 checks
+passed, open on the same routing row and on its rerouted-net goal (section Release 1.1), with setup
+and hold met. The project's own checks and every hand-off read-back check passed on both final
+databases in the same run (record clean-9).
 
 `.ci/run` passed on a clean clone of commit a57ad94 with an empty HOME in 610 s (and on c857674, whose code is 79cbc98's, in 588 s).
 
@@ -111,55 +111,60 @@ method and the netlist change are in *Prairie-TBC specification* (Release 1.1), 
 
 ![layout 1.1](runs/layout-1.1.png)
 
-The figures are those of run clean-8: `make signoff` on a clean clone of commit 79cbc98 with an empty
-build folder, which rebuilt 1.0 and then the ECO (record clean-8). Its 1.0 database gave clean-7's
+The figures are those of run clean-9: `make signoff` on a clean clone of commit 5603e2f with an empty
+build folder, which rebuilt 1.0 and then the ECO (record clean-9). Its 1.0 database gave clean-7's
 sign-off figures, and the 1.0 record check passed.
 
-| target | specification | 1.0 (clean-8) | 1.1 (clean-8) | 1.1 state |
+| target | specification | 1.0 (clean-9) | 1.1 (clean-9) | 1.1 state |
 |---|---|---|---|---|
-| setup, every mode and corner | slack not negative | +0.015 ns | −0.060 ns (functional, slow; 1 endpoint, `auto_take` through the new `take` gate into the 1.0 enable tree) | open |
+| setup, every mode and corner | slack not negative | +0.015 ns | +0.102 ns (functional, slow; the 1.0 read multiplexer path into `rd_data[5]`) | met |
 | hold, every mode and corner | slack not negative | +0.050 ns | +0.050 ns (shift, fast), +0.066 ns (functional, fast) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | met |
-| frozen: ports, pins, pin order, outline, placement | unchanged | - | unchanged; 0 cells moved or removed | met |
-| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 427 added, 969 nets rerouted | rerouted open |
+| frozen: ports, pins, pin order, outline, placement | unchanged but the listed exception | - | unchanged; 0 cells moved, 1 removed (the dead first buffer of the snapshot enable's tree, the listed exception) | met |
+| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 428 added, 1027 nets rerouted | rerouted open |
 | equivalence and RTL match | proved | passed | passed | met |
 | bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 93.3%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
 | clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.981 ns, 0.493 ns | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.976 ns, 0.493 ns | met |
 | scan chain balance | within 5% | 615 to 636, 3.3% | 615 to 637, 3.5% | met |
 | shift simulation, memory BIST, reset simulation | pass | pass | pass (ID 0x54424302) | met |
 | static IR drop, both workloads | 1.6% | 0.44% at 67.6 mW, 0.21% at 56.0 mW | 0.44% at 67.8 mW, 0.23% at 55.8 mW | met |
 | DRC, LVS, antennas | clean | clean | clean | met |
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
-| sign-off record | a `--record` row | present | recorded by clean-8, its first whole run | met |
+| sign-off record | a `--record` row | present | recorded again by clean-9, after the change moved the setup slack | met |
 
-Release 1.1 is commit 79cbc98 and its run clean-8: `make signoff` on a clean clone with an empty build
+Release 1.1 is commit 5603e2f and its run clean-9: `make signoff` on a clean clone with an empty build
 folder, then `signoff run --release` on both configurations, each with its own `--out`, in the same
 clone (1.0's started once its GDS was built, beside the later steps of `make signoff`). The four
 verdicts, as printed:
 
 ```
 SIGNOFF OPEN prairie_tbc-func (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 27 passed; open: routing, slack, goals; not applicable: rebuilt, levels, faults, record
+SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 28 passed; open: routing, goals; not applicable: rebuilt, levels, faults, record
 SIGNOFF FAIL prairie_tbc-func (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 28 passed; failed: routing, slack, goals; not applicable: rebuilt, levels, faults
+SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing, goals; not applicable: rebuilt, levels, faults
 ```
 
-The first two are `make signoff`'s, the last two the release runs'. The ECO's sign-off in
-`make signoff` recorded its figures, since the configuration had no row yet, and its release run
-compared them (record passed). The project's own scripts and the hand-off read-back checks passed on
-both final databases in the same run (record clean-8).
+The first two are `make signoff`'s, the last two the release runs'. The commit had dropped the ECO
+configuration's recorded figures, since its change moved the setup slack from −0.060 ns (clean-8) to
++0.102 ns, so the ECO's sign-off in `make signoff` recorded them again and its release run compared
+them (record passed). The project's own scripts and the hand-off read-back checks passed on both
+final databases in the same run (record clean-9).
 
 | open row | figure | cause |
 |---|---|---|
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
-| 1.1 slack | −0.060 ns, functional setup at the slow corner, 1 endpoint (`auto_take` to `count[18]`) | the new `take` gate (0.20 ns) ahead of the 1.0 enable tree, whose buffers may not change; three attempts on the snapshot path in records eco1-8, eco1-10 and eco1-11 |
-| 1.1 goals, `nets_rerouted` | 969 against at most 234 | the goal doubles trial eco1-2, whose 241 new nets were open and not counted; 427 new nets and about 550 1.0 nets that the router moved |
+| 1.1 goals, `nets_rerouted` | 1027 against at most 234 | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it; 427 new nets and 600 1.0 nets whose pins changed or that the router moved. Holding the 1.0 wires during the ECO's routing has not been tried |
 
-**Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row, one
-setup endpoint short by 0.060 ns and the rerouted-net goal. The hand-off views of 1.1 are in
-`build/handoff-1.1/` (`make eco1-handoff`, 21 views, every read-back check passed in clean-8).
+The setup miss of clean-8 (−0.060 ns from `auto_take` through the new `take` gate into the 1.0
+enable tree) closed when the gate took the place of the tree's first buffer, which the snapshot
+register drove alone; that buffer is the frozen table's one exception (records eco1-12 and
+clean-9).
+
+**Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
+the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
+21 views, every read-back check passed in clean-9).
 `.ci/run` passed on a clean clone of commit a57ad94 with an empty HOME in 610 s (and on c857674, whose code is 79cbc98's, in 588 s).
 
 
