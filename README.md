@@ -75,7 +75,7 @@ passed, open on the same routing row and on its rerouted-net goal (section Relea
 and hold met. The project's own checks and every hand-off read-back check passed on both final
 databases in the same run (record clean-9).
 
-`.ci/run` passed on a clean clone of commit a57ad94 with an empty HOME in 610 s (and on c857674, whose code is 79cbc98's, in 588 s).
+`.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
 
 ## Release 1.0
 
@@ -165,7 +165,7 @@ clean-9).
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
 21 views, every read-back check passed in clean-9).
-`.ci/run` passed on a clean clone of commit a57ad94 with an empty HOME in 610 s (and on c857674, whose code is 79cbc98's, in 588 s).
+`.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
 
 
 ## Building
