@@ -1238,7 +1238,8 @@ were left unrouted by the fault that the sign-off found in run eco1-5, so its
 cell, and the 241 new nets of eco1-2's own patch already exceed 234, so the
 goal stays unmet in ``signoff/pending``. Holding the 1.0 wires while the
 changed nets are routed would leave only the new nets and the 1.0 nets
-whose pins changed, and has not been tried.
+whose pins changed, 427 and 129 in run clean-9 (556 in all), and has not
+been tried.
 
 Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9, on the
 1.0 read multiplexer's path from ``read_address`` into ``rd_data[5]``. The

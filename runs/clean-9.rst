@@ -55,7 +55,10 @@ its open rows, each in ``signoff/pending``, are:
 The routing row, tried again on both releases with signoff 1.6d, still counts the ports' own
 TopMetal2 pins over the bond pads and stays with its ``tool:`` reason. The rerouted-net goal rests
 on trial eco1-2, whose 241 new nets were unrouted and not counted, and the new nets of that trial's
-own patch already exceed it.
+own patch already exceed it. A count of the frozen check's start and final DEFs finds 601
+changed 1.0 nets (the sign-off counts 600), 129 with changed pins and 472 with only moved wires, so
+the goal stays out of reach even if every other 1.0 wire were held during the ECO's routing
+(556 nets).
 
 Release runs
 ------------

@@ -155,7 +155,7 @@ final databases in the same run (record clean-9).
 | open row | figure | cause |
 |---|---|---|
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
-| 1.1 goals, `nets_rerouted` | 1027 against at most 234 | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it; 427 new nets and 600 1.0 nets whose pins changed or that the router moved. Holding the 1.0 wires during the ECO's routing has not been tried |
+| 1.1 goals, `nets_rerouted` | 1027 against at most 234 | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it; 427 new nets and 600 1.0 nets whose pins changed or that the router moved. Holding the 1.0 wires during the ECO's routing, not tried, would still leave 556 (427 new, 129 with changed pins) |
 
 The setup miss of clean-8 (−0.060 ns from `auto_take` through the new `take` gate into the 1.0
 enable tree) closed when the gate took the place of the tree's first buffer, which the snapshot
