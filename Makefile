@@ -390,12 +390,12 @@ STAGE_INPUTS_eco1_synth = $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl $(F
 STAGE_INPUTS_eco1_patch := eco/eco1/patch.sv eco/eco1/patch_synth.tcl eco/eco1/patch_cells.py flow/platform.tcl $(FUNC_SDC)
 STAGE_INPUTS_eco1_insert := $(FINAL) $(ECO1_SYNTH) $(ECO1_PATCH_CELLS) eco/eco1/insert.tcl eco/eco1/common.tcl flow/common.tcl \
   flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC)
-STAGE_INPUTS_eco1_route := $(ECO1_INSERTED) eco/eco1/route.tcl eco/eco1/common.tcl flow/common.tcl flow/eco_common.tcl flow/rc.tcl \
-  flow/platform.tcl
+ECO1_ROUTE_SCRIPTS := eco/eco1/unroute.tcl eco/eco1/held_nets.py eco/eco1/route.tcl eco/eco1/load.tcl eco/eco1/common.tcl \
+  flow/common.tcl flow/eco_common.tcl flow/rc.tcl flow/platform.tcl
+STAGE_INPUTS_eco1_route := $(ECO1_INSERTED) $(ECO1_ROUTE_SCRIPTS)
 STAGE_INPUTS_eco1_repair := $(ECO1_ROUTED) flow/eco_extract.tcl eco/eco1/repair.tcl eco/eco1/common.tcl flow/finish.tcl \
   flow/common.tcl flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_eco1_eco := $(ECO1_REPAIRED) eco/eco1/route.tcl eco/eco1/common.tcl flow/common.tcl flow/eco_common.tcl flow/rc.tcl \
-  flow/platform.tcl
+STAGE_INPUTS_eco1_eco := $(ECO1_REPAIRED) $(ECO1_ROUTE_SCRIPTS)
 STAGE_INPUTS_eco1_final := $(ECO1_ECO) flow/final.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
   $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_eco1_gds := $(ECO1_FINAL) flow/snapshot.py flow/fill.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
@@ -436,10 +436,29 @@ $(ECO1_INSERTED): $(ECO1)/insert/eco1_insert.hash
 	STAGE_DIR=$(dir $@) INPUT=$(FINAL) OUTPUT=$@ ECO1_SYNTH=$(ECO1_SYNTH) PATCH_CELLS=$(ECO1_PATCH_CELLS) \
 	  SDC=$(FUNC_SDC) CORNER=slow $(OPENROAD) -log $(dir $@)insert.log eco/eco1/insert.tcl
 
+# The changed nets lose their wires, and every other net is held as special wires in a session of
+# its own while they are routed. A held net that the changed routes run into after eight iterations is
+# released, and the pass is repeated, the fifth one with the full 64 iterations. The held nets then
+# take back the wires that the DEF before routing gives them, and the database is read from the result.
+define eco1_route
+rm -f $(dir $@)$(3)_released.txt $(dir $@)$(3)_routed.def
+for pass in 1 2 3 4 5; do \
+  iterations=8; [ $$pass = 5 ] && iterations=64; \
+  STAGE_DIR=$(dir $@) INPUT=$(1) SIGNATURES=$(2) NAME=$(3) $(OPENROAD) -log $(dir $@)$(3)_unroute_$$pass.log \
+    eco/eco1/unroute.tcl || exit 1; \
+  python3 eco/eco1/held_nets.py shapes $(dir $@)$(3) || exit 1; \
+  STAGE_DIR=$(dir $@) NAME=$(3) ITERATIONS=$$iterations $(ROUTE_OPENROAD) -log $(dir $@)$(3)_$$pass.log \
+    eco/eco1/route.tcl || exit 1; \
+  [ -f $(dir $@)$(3)_routed.def ] && break; \
+  python3 eco/eco1/held_nets.py release $(dir $@)$(3) || exit 1; \
+done
+python3 eco/eco1/held_nets.py splice $(dir $@)$(3)
+STAGE_DIR=$(dir $@) INPUT=$(dir $@)$(3).def OUTPUT=$@ $(OPENROAD) -log $(dir $@)$(3)_load.log eco/eco1/load.tcl
+endef
+
 $(ECO1_ROUTED): $(ECO1)/route/eco1_route.hash
 	@mkdir -p $(dir $@)
-	STAGE_DIR=$(dir $@) INPUT=$(ECO1_INSERTED) OUTPUT=$@ SIGNATURES=$(ECO1)/insert/start_nets.txt NAME=route \
-	  $(ROUTE_OPENROAD) -log $(dir $@)route.log eco/eco1/route.tcl
+	$(call eco1_route,$(ECO1_INSERTED),$(ECO1)/insert/start_nets.txt,route)
 
 # repair on the extracted wires, one mode and corner in each session
 $(ECO1_REPAIRED): $(ECO1)/repair/eco1_repair.hash
@@ -458,8 +477,7 @@ $(ECO1_REPAIRED): $(ECO1)/repair/eco1_repair.hash
 
 $(ECO1_ECO): $(ECO1)/eco/eco1_eco.hash
 	@mkdir -p $(dir $@)
-	STAGE_DIR=$(dir $@) INPUT=$(ECO1_REPAIRED) OUTPUT=$@ SIGNATURES=$(ECO1)/repair/named_nets.txt NAME=eco \
-	  $(ROUTE_OPENROAD) -log $(dir $@)route.log eco/eco1/route.tcl
+	$(call eco1_route,$(ECO1_REPAIRED),$(ECO1)/repair/named_nets.txt,eco)
 
 # final database, DEF and netlist, and each mode's timing with one corner in each session
 $(ECO1_FINAL): $(ECO1)/final/eco1_final.hash

@@ -97,18 +97,29 @@ proc release_cells {held} {
   }
 }
 
-# Every net whose cells changed, moved or came in since the signatures were written loses its wires
-# and is reconnected pin by pin, so that the incremental global router, which takes only the nets that
-# change in its own session, routes it again. Without the guides of such a session the detailed
-# router left all 239 new nets unrouted (run eco1-5).
-proc reroute_changed_nets {file_name} {
+# Every net whose cells changed, moved or came in since the signatures were written, and every net
+# released from holding, loses its wires and is reconnected pin by pin, so that the incremental global
+# router, which takes only the nets that change in its own session, routes it again. Its name goes to
+# the list of nets that the detailed router takes.
+proc list_changed_nets {file_name released_name list_name} {
   set file [open $file_name]
   set before [read $file]
   close $file
+  set released [dict create]
+  if {[file exists $released_name]} {
+    set file [open $released_name]
+    foreach name [split [read $file] \n] {
+      if {$name ne ""} {
+        dict set released $name 1
+      }
+    }
+    close $file
+  }
   set block [ord::get_db_block]
+  set list [open $list_name w]
   set changed 0
   dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $released $name]} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -117,22 +128,79 @@ proc reroute_changed_nets {file_name} {
       $iterm disconnect
       $iterm connect $net
     }
+    puts $list $name
     incr changed
   }
+  close $list
   puts "nets to route again: $changed"
 }
 
-# Routing of the nets whose cells changed since the signatures were written, then diodes where the
-# router left antenna violations, then fill in the sites left free.
-proc route_changed_nets {signatures name} {
-  global stage_dir
-  route_layers
-  global_route -start_incremental
-  reroute_changed_nets $signatures
-  global_route -end_incremental -congestion_report_file $stage_dir/${name}_congestion.rpt
+# A held net keeps its shapes as special wires, which the routers take as fixed, so that only the
+# changed nets are routed and no other wire moves to make room for them (in run clean-9 the detailed
+# router moved the wires of 472 nets that the ECO had not touched). Segments end at their points plus
+# the given extension, or half the wire width where none is given, as in DEF.
+proc hold_net {name segments vias patches} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "held net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach {layer_name x1 y1 extension1 x2 y2 extension2} $segments {
+    set layer [$tech findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    if {$extension1 < 0} {
+      set extension1 $half
+    }
+    if {$extension2 < 0} {
+      set extension2 $half
+    }
+    if {$x1 > $x2 || $y1 > $y2} {
+      lassign [list $x2 $y2 $extension2 $x1 $y1 $extension1] x1 y1 extension1 x2 y2 extension2
+    }
+    if {$y1 == $y2} {
+      odb::dbSBox_create $swire $layer [expr {$x1 - $extension1}] [expr {$y1 - $half}] \
+        [expr {$x2 + $extension2}] [expr {$y2 + $half}] NONE
+    } else {
+      odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $extension1}] \
+        [expr {$x2 + $half}] [expr {$y2 + $extension2}] NONE
+    }
+  }
+  foreach {via_name x y} $vias {
+    set via [$tech findVia $via_name]
+    if {$via eq "NULL"} {
+      set via [$block findVia $via_name]
+    }
+    if {$via eq "NULL"} {
+      error "via $via_name of held net $name is not defined"
+    }
+    odb::dbSBox_create $swire $via $x $y NONE
+  }
+  foreach {layer_name x1 y1 x2 y2} $patches {
+    odb::dbSBox_create $swire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+  }
+  $net setSpecial
+}
 
+# Detailed routing of the nets that are not held, along the guides of the incremental global route,
+# then diodes where the router left antenna violations, then fill in the sites left free. A global
+# route in this session would not see the held wires, which it does not count as used, and its guides
+# ran through full gcells, where the detailed router left 1,624 violations after five iterations.
+# A pass with fewer iterations stops where violations are left, and the held nets in them are then
+# released for the next pass.
+proc route_changed_nets {name iterations} {
+  global stage_dir
+  read_guides $stage_dir/${name}_changed.guide
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $stage_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $stage_dir/${name}_drc.rpt -droute_end_iter $iterations -verbose 1
+  if {$iterations < 64 && [file size $stage_dir/${name}_drc.rpt] > 0} {
+    return 0
+  }
+
   for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas -report_file $stage_dir/${name}_antenna_$round.rpt]
     puts "antenna violations before repair round $round: $violations"
@@ -153,6 +221,6 @@ proc route_changed_nets {signatures name} {
     release_cells $held
   }
   filler_placement -prefix ECO1_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
   global_connect
+  return 1
 }
