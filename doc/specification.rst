@@ -1236,10 +1236,17 @@ cells added and 234 nets rerouted, and no cell moved. That trial's new nets
 were left unrouted by the fault that the sign-off found in run eco1-5, so its
 117 counted none of them. Every routed ECO since adds a new net for each new
 cell, and the 241 new nets of eco1-2's own patch already exceed 234, so the
-goal stays unmet in ``signoff/pending``. Holding the 1.0 wires while the
-changed nets are routed would leave only the new nets and the 1.0 nets
-whose pins changed, 427 and 129 in run clean-9 (556 in all), and has not
-been tried.
+goal stays unmet in ``signoff/pending``.
+
+From commit 998cf61 the route and eco stages hold every 1.0 wire while the
+changed nets are routed. The changed nets get guides from an incremental
+global route that counts the 1.0 routes, and a session read from DEF turns
+every other net into a special net of its own shapes, which the detailed
+router cannot move. Held nets that the violations name after eight
+iterations are released and routed with the changed nets in the next pass,
+up to five passes. Trial eco1-13 released 298 held nets and rerouted 841
+nets in all, against 1,027 in run clean-9, with setup at +0.0005 ns. No clean
+run has used the method yet.
 
 Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9, on the
 1.0 read multiplexer's path from ``read_address`` into ``rd_data[5]``. The

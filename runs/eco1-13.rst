@@ -73,11 +73,11 @@ IR drop, acquisition workload          0.44%            0.44%
 power, acquisition workload            67.8 mW          67.8 mW
 =====================================  ===============  ===============
 
-The 841 nets are the 843 that the route stage routed and the ten of the eco stage, less those that
-both stages counted or that ended with the wires they had. Of the 298 held 1.0 nets that the passes
-released, each one ran into a changed route on Metal2 over the new cells' pins. Setup lost 0.101 ns
-on the 1.0 read multiplexer's path from ``read_address[4]`` into ``rd_data[5]``, whose nets were
-among the released ones and took longer routes, and it is still met.
+The route stage routed 843 nets and the eco stage ten, and the sign-off counts 841; how the two
+counts overlap was not measured. In the diagnostic run that held every 1.0 net, 1,090 of the 1,110
+violations were on Metal2. Setup lost 0.101 ns on the 1.0 read multiplexer's path from
+``read_address[4]`` into ``rd_data[5]``, which is still met; which of its nets were released and
+rerouted was not traced.
 
 The goal of 234 stays out of reach, since the 427 new nets alone exceed it. The shift IR case, the
 project's own checks and the hand-off views were not run on t16, and no clean run has been made with

@@ -74,6 +74,7 @@ eco1-11    ECO final        -0.060    -0.06      0.050     -         -      -   
 clean-8    whole sign-off   -0.060    -0.060     0.050     0         0      2,014,053     79cbc98, clean clone
 eco1-12    ECO final        0.102     0          0.050     -         -      -             5603e2f
 clean-9    whole sign-off   0.102     0          0.050     0         0      2,014,115     5603e2f, clean clone
+eco1-13    ECO sign-off     0.0005    0          0.050     -         0      -             998cf61
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -159,4 +160,5 @@ of commit 79cbc98 from an empty build folder, both releases (record clean-8); it
 of the release 1.1 database, and its 1.0 database gave clean-7's. The eco1-12 row is the sign-off's slack on trial t15,
 with the take gate in place of the enable tree's first buffer (record eco1-12). The clean-9 row is
 ``make signoff`` of commit 5603e2f from an empty build folder, both releases (record clean-9), with
-the figures of the release 1.1 database.
+the figures of the release 1.1 database. The eco1-13 row is a whole sign-off run on trial t16, whose routing
+holds the 1.0 wires while the changed nets are routed (record eco1-13).

@@ -76,6 +76,10 @@ and hold met. The project's own checks and every hand-off read-back check passed
 databases in the same run (record clean-9).
 
 `.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
+The figures above are clean-9's, of commit 5603e2f. Commit 998cf61 changed the ECO's routing after
+it (record eco1-13, a whole sign-off run on a trial build: 29 passed, failed only the routing tool
+row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone,
+nor CI.
 
 ## Release 1.0
 
@@ -155,7 +159,7 @@ final databases in the same run (record clean-9).
 | open row | figure | cause |
 |---|---|---|
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
-| 1.1 goals, `nets_rerouted` | 1027 against at most 234 | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it; 427 new nets and 600 1.0 nets whose pins changed or that the router moved. Holding the 1.0 wires during the ECO's routing, not tried, would still leave 556 (427 new, 129 with changed pins) |
+| 1.1 goals, `nets_rerouted` | 1027 against at most 234 in clean-9; 841 in trial eco1-13 (commit 998cf61, not yet from a clean run) | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it; in clean-9, 427 new nets and 600 1.0 nets whose pins changed or that the router moved. Commit 998cf61 holds the 1.0 wires during the ECO's routing and releases only the held nets that block a changed route (298 in eco1-13), which left 841, with setup at +0.0005 ns |
 
 The setup miss of clean-8 (−0.060 ns from `auto_take` through the new `take` gate into the 1.0
 enable tree) closed when the gate took the place of the tree's first buffer, which the snapshot
@@ -166,6 +170,10 @@ clean-9).
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
 21 views, every read-back check passed in clean-9).
 `.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
+The figures above are clean-9's, of commit 5603e2f. Commit 998cf61 changed the ECO's routing after
+it (record eco1-13, a whole sign-off run on a trial build: 29 passed, failed only the routing tool
+row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone,
+nor CI.
 
 
 ## Building
