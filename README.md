@@ -78,8 +78,8 @@ databases in the same run (record clean-9).
 `.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
 The figures above are clean-9's, of commit 5603e2f. Commit 998cf61 changed the ECO's routing after
 it (record eco1-13, a whole sign-off run on a trial build: 29 passed, failed only the routing tool
-row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone,
-nor CI.
+row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone.
+`.ci/run` passed on a clean clone of commit 99b2c4a with an empty HOME in 492 s.
 
 ## Release 1.0
 
@@ -172,8 +172,8 @@ the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`m
 `.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
 The figures above are clean-9's, of commit 5603e2f. Commit 998cf61 changed the ECO's routing after
 it (record eco1-13, a whole sign-off run on a trial build: 29 passed, failed only the routing tool
-row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone,
-nor CI.
+row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone.
+`.ci/run` passed on a clean clone of commit 99b2c4a with an empty HOME in 492 s.
 
 
 ## Building
