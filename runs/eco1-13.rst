@@ -82,3 +82,17 @@ rerouted was not traced.
 The goal of 234 stays out of reach, since the 427 new nets alone exceed it. The shift IR case, the
 project's own checks and the hand-off views were not run on t16, and no clean run has been made with
 this method yet.
+
+Own checks
+----------
+
+The project's own checks on t16 (``make eco1-own-checks`` with t16's folder) first passed the shift
+simulation through all eight chains, the reset simulation, memory BIST on all eight banks, the
+measurements (chains 615 to 637 flops, 3.6%) and the clock check (insertion 2.979 ns, skew
+0.493 ns), and failed in the floorplan check, which stopped on the database's routing layers. A
+database read from DEF loses them, so the load step now sets them again. After the route and later
+stages were run once more with that fix, every own check passed, the floorplan check's line being
+``signal routing: Metal2 to Metal5``, and the final functional setup at the slow corner read
++0.001 ns. The shift workload's IR case on t16 gave 0.234% at 55.8 mW. The whole sign-off run
+above was made before this fix, which changes only the database's routing-layer setting, and
+was not run again.

@@ -19,6 +19,9 @@ foreach {net pattern type} {
 }
 global_connect
 
+# the signal routing layers are kept in the database too, and the floorplan check reads them
+route_layers
+
 # The placement is checked once the held nets are nets again, since the check takes every cell under
 # a special wire on Metal1 for a blocked cell (DPL-0010 on 50,460 cells in trial t16).
 check_placement -verbose
