@@ -1147,7 +1147,9 @@ with a quarter of the clock period, with the design's cells, and inserted by
   form one run of the chain ahead of ``auto_snapshot``.
 - Every tap on a net that keeps its 1.0 loads goes through a
   ``sg13g2_buf_1`` beside the net's driver, so that the 1.0 paths see one
-  more pin and no new wire.
+  more pin and no new wire. Trial eco1-16 merged the buffers whose drivers
+  had room, to save their nets, and its routing left shorts between the 1.0
+  nets that then ran to the patch, so every tap keeps its buffer.
 - A patch cell is placed where its nets pull it: each net towards the mean
   of its other pins, a 1.0 net towards its driver, and the SPI write data,
   address and window nets, which change only on a register write, with a
@@ -1155,6 +1157,14 @@ with a quarter of the clock period, with the design's cells, and inserted by
   row that is wide enough for it. The fill cells under it are taken out, no
   other cell moves, and fill is drawn again in the sites left over after
   routing.
+- A place counts as 60 um nearer where the 1.0 wires leave the cell
+  routable: no Metal1 shape or Via1 landing of another net over the cell,
+  and for every signal pin a stretch between other nets' Metal2 shapes and
+  Via2 landings within the pin's Metal1 extent. The ranges come from the 1.0
+  DEF row by row, widened by 0.1 um on each side, and the stretch must be at
+  least 0.2 um. Under held 1.0 wires a new cell's pins cannot be reached,
+  and in trial eco1-14, 735 of the 809 violations of the first routing pass
+  were Metal2 shorts and spacing misses inside a new cell (record eco1-15).
 - Once every new net has a global route, the resizer repairs design rules
   and setup of the patch on global-routing parasitics to a margin of
   0.3 ns, with every 1.0 cell and net held. The global router takes patch

@@ -69,22 +69,19 @@ proc pin_ranges {master} {
   return $pin_range_cache($name)
 }
 
-# whether a stretch of at least 0.5 um, room for a Via1 landing with the Metal2 spacing on each side,
-# lies between the wires and centres on the range from left to right
+# whether a stretch of at least 0.2 um of the range from left to right lies between the wires
 proc has_gap {left right wires} {
-  set left [expr {$left - 250}]
-  set right [expr {$right + 250}]
   set start $left
   foreach wire $wires {
     lassign $wire x0 x1
     if {$x1 <= $start} continue
     if {$x0 >= $right} break
-    if {$x0 - $start >= 500} {
+    if {$x0 - $start >= 200} {
       return 1
     }
     set start [expr {max($start, $x1)}]
   }
-  return [expr {$right - $start >= 500}]
+  return [expr {$right - $start >= 200}]
 }
 
 # Whether a cell at x is clear of other nets' wires: no Metal1 shape or Via1 landing over it, and

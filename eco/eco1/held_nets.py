@@ -104,6 +104,11 @@ def shapes(prefix):
                 out.write(line)
     print(f"nets held: {held}, nets to route: {len(changed)}, with guides: {len(guided)}")
 
+    # The detailed router leaves a net without guides unrouted and reports no violation for it.
+    unguided = changed - guided
+    if unguided:
+        sys.exit(f"{len(unguided)} nets to route have no guide, for example {sorted(unguided)[0]}")
+
 
 # Held nets that the last pass's violations name are released for the next pass.
 def release(prefix):

@@ -162,8 +162,7 @@ for {set bit 0} {$bit < 24} {incr bit} {
 }
 
 # A tap on a net that keeps its 1.0 loads goes through a buffer beside the net's driver, so that the
-# 1.0 paths see one more pin and no new wire. After the patch's repair, the buffers whose drivers can
-# take the patch's loads are merged again (below). The SPI holding registers' taps went without one until
+# 1.0 paths see one more pin and no new wire. The SPI holding registers' taps went without one until
 # the patch's wires on the write address slowed the edge of a 1.0 decode gate past the slew limit
 # (run eco1-10). Without it the read address taps took 0.030 ns from the
 # read multiplexer's worst path, which then missed setup by 0.015 ns (run eco1-1).
@@ -528,146 +527,6 @@ proc repair_patch {round} {
 for {set round 1} {$round <= 3} {incr round} {
   if {[repair_patch $round] == 0} break
 }
-
-proc iterm_pin {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet [string map {\\ ""} $name]]
-  }
-  if {$pin eq ""} {
-    error "no timing pin for $name"
-  }
-  return $pin
-}
-
-proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-}
-
-# pins that a design-rule report lists, without escapes
-proc listed_misses {report} {
-  set file [open $report]
-  set misses [dict create]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+(\s+-[\d.]+)?\s+\(VIOLATED\)$} $line -> name]} {
-      dict set misses [string map {\\ ""} $name] 1
-    }
-  }
-  close $file
-  return $misses
-}
-
-proc merge_tap {buffer} {
-  set block [ord::get_db_block]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} continue
-    lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
-    $iterm connect $input
-  }
-  set record [list [$buffer getName] [[$buffer getMaster] getName] [$buffer getLocation] [$buffer getOrient] \
-    [$input getName] [$output getName] $loads]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  return $record
-}
-
-proc restore_tap {record} {
-  set block [ord::get_db_block]
-  lassign $record name master location orient input_name output_name loads
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setOrient $orient
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  set input [$block findNet $input_name]
-  set output [odb::dbNet_create $block $output_name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-  foreach load $loads {
-    lassign $load inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  return $buffer
-}
-
-# Tap buffers that the 1.0 paths can do without. Each tap buffer makes a new net, and each new net
-# counts against the goal on rerouted nets. Where the 1.0 driver has 0.8 ns of slack or more, the
-# buffer's loads join the 1.0 net. A buffer goes back if its driver is then left with less than the
-# flow's 0.3 ns, or a pin of its net gains a slew, capacitance or fanout miss, most often the fanout
-# limit of 8 on the count and window registers.
-set misses_before [electrical_misses]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/taps_electrical_before.txt
-set misses_listed_before [listed_misses $stage_dir/taps_electrical_before.txt]
-set merged {}
-set merged_handles {}
-global_route -start_incremental
-foreach buffer $tap_buffers {
-  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-  set slack [get_property [iterm_pin $driver] slack_max]
-  if {$slack eq "" || $slack < 0.8} continue
-  lappend merged_handles $buffer
-  lappend merged [list $driver [merge_tap $buffer]]
-}
-global_route -end_incremental
-estimate_parasitics -global_routing
-set misses_merged [electrical_misses]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/taps_electrical_merged.txt
-set misses_listed_merged [listed_misses $stage_dir/taps_electrical_merged.txt]
-
-# put back where the driver lost its slack or gained a design-rule miss, and all of them if the
-# design still has more misses than before
-set restored {}
-set left {}
-global_route -start_incremental
-foreach entry $merged {
-  lassign $entry driver record
-  set slack [get_property [iterm_pin $driver] slack_max]
-  set new_miss 0
-  foreach iterm [[$driver getNet] getITerms] {
-    set name [string map {\\ ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[dict exists $misses_listed_merged $name] && ![dict exists $misses_listed_before $name]} {
-      set new_miss 1
-    }
-  }
-  if {$slack ne "" && $slack >= 0.3 && !$new_miss} {
-    lappend left $record
-    continue
-  }
-  lappend restored [restore_tap $record]
-  puts [format "tap %s put back, driver slack %s ns, new design-rule miss %d" [lindex $record 0] $slack $new_miss]
-}
-global_route -end_incremental
-estimate_parasitics -global_routing
-if {[electrical_misses] > $misses_before} {
-  global_route -start_incremental
-  foreach record $left {
-    lappend restored [restore_tap $record]
-  }
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts "every merged tap put back, since the design gained a design-rule miss"
-}
-puts [format "tap buffers merged into their 1.0 nets: %d of %d, %d put back; design-rule misses %d before, %d merged, %d after" \
-  [llength $merged] [llength $tap_buffers] [llength $restored] $misses_before $misses_merged [electrical_misses]]
-
-# a buffer that is put back stands on its old sites, which no fill has taken since
-set live {}
-foreach inst $added {
-  if {[lsearch -exact $merged_handles $inst] < 0} {
-    lappend live $inst
-  }
-}
-set added [concat $live $restored]
-check_placement -verbose
-puts [format "setup wns %.3f ns after the taps" [worst_slack -max]]
-
 report_checks -path_delay max -through [get_pins eco1_u_accept/X] -format full -digits 3 > $stage_dir/accept_after.txt
 report_checks -path_delay max -group_path_count 5 -format full -digits 3 > $stage_dir/setup_after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt

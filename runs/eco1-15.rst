@@ -1,0 +1,59 @@
+ECO1 15: new cells placed where their pins can be reached
+==========================================================
+
+Trial t19 of ``make eco1`` on the base-8 1.0 database, with the insertion of trial eco1-14 and a
+different test of a place. The footprint rule of eco1-14 found no clear place within 25 um for 239 of
+423 new cells, since a footprint of 2 to 5 um with no Metal2 wire over it is rare in the core, while
+the violations of its first pass were on the new cells' pins.
+
+Change
+------
+
+``wire_sites.py`` now gives each range a level. A Metal1 shape or a Via1 landing, which carries a
+Metal1 pad, takes the whole place. A Metal2 shape or a Via2 landing takes only the pins under it. A
+place is clear when no Metal1 range of another net meets the cell and every signal pin's Metal1
+x range holds a stretch of at least 0.2 um between other nets' Metal2 ranges. A clear place counts
+as 60 um nearer. The cell's own nets do not count, since they are routed again anyway.
+
+.. code-block:: text
+
+   wire shapes: 593405, row ranges: 532905
+   new cells with a pin or place taken by other nets' wires: 19 of 423
+   repair round 1: setup wns 0.430 ns after legalization
+
+Results
+-------
+
+.. code-block:: text
+
+   pass 1: nets to route 554, violations after 8 iterations 305
+   pass 2: nets to route 658, violations 39
+   pass 3: nets to route 680, violations 17
+   pass 4: nets to route 687, violations 3
+   pass 5: nets to route 690, violations 0 after 64 iterations; antenna 2, then 0 after one round
+   eco stage: nets to route 4
+
+   PASS  frozen       6 of 6 items passed, 72 s
+   FAIL  goals        2 of 6 items passed, 0 s
+           fail nets_rerouted: 690 (at most 234)
+
+As in eco1-14, the sign-off ran ``--only frozen,goals`` on a copy of the configuration, and timing is
+the final stage's one-corner reports.
+
+=====================================  ===============  ===============  ===============
+figure                                 eco1-13 (t16)    eco1-14 (t17)    eco1-15 (t19)
+=====================================  ===============  ===============  ===============
+new cells without a clear place        (no rule)        239 of 423       19 of 423
+violations after the first pass        1055             809              305
+held nets released                     298              226              136
+nets rerouted                          841              771              690
+cells added, removed, moved            429, 1, 0        428, 1, 0        435, 1, 0
+setup WNS, func, slow (final stage)    +0.001 ns        +0.085 ns        +0.100 ns
+hold WNS, shift, fast (final stage)    +0.050 ns        +0.050 ns        +0.050 ns
+=====================================  ===============  ===============  ===============
+
+The first pass still left 305 violations, 245 of them Metal2 shorts and spacing misses inside a new
+cell's footprint. A Via1 landing needs its Metal2 pad and the Metal2 spacing on each side, about
+0.6 um between wire edges, where the rule asked for 0.2 um between ranges that already carry 0.1 um
+of room on each side. The next trial asks for 0.5 um centred on the pin (record eco1-16). The route
+stage took 66 minutes, with two other trials and a clean run on the machine.
