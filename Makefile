@@ -372,7 +372,6 @@ ECO1_RTL_FILES = $(addprefix $(ECO1)/source/,$(RTL_FILES))
 ECO1_SYNTH := $(ECO1)/synth/synth.v
 ECO1_PATCH_CELLS := $(ECO1)/patch/patch_cells.tcl
 ECO1_INSERTED := $(ECO1)/insert/inserted.odb
-ECO1_WIRE_SITES := $(ECO1)/insert/wire_sites.txt
 ECO1_ROUTED := $(ECO1)/route/routed.odb
 ECO1_REPAIRED := $(ECO1)/repair/repaired.odb
 ECO1_ECO := $(ECO1)/eco/eco.odb
@@ -390,11 +389,11 @@ STAGE_INPUTS_eco1_source := $(ECO1_COPIED) $(ECO1_PATCHES)
 STAGE_INPUTS_eco1_synth = $(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl $(FUNC_SDC) $(ABC_SCRIPT) $(BANK_LIBS)
 STAGE_INPUTS_eco1_patch := eco/eco1/patch.sv eco/eco1/patch_synth.tcl eco/eco1/patch_cells.py flow/platform.tcl $(FUNC_SDC)
 STAGE_INPUTS_eco1_insert := $(FINAL) $(ECO1_SYNTH) $(ECO1_PATCH_CELLS) eco/eco1/insert.tcl eco/eco1/common.tcl flow/common.tcl \
-  flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) eco/eco1/wire_sites.py eco/eco1/held_nets.py
+  flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC)
 ECO1_ROUTE_SCRIPTS := eco/eco1/unroute.tcl eco/eco1/held_nets.py eco/eco1/route.tcl eco/eco1/load.tcl eco/eco1/common.tcl \
   flow/common.tcl flow/eco_common.tcl flow/rc.tcl flow/platform.tcl
 STAGE_INPUTS_eco1_route := $(ECO1_INSERTED) $(ECO1_ROUTE_SCRIPTS)
-STAGE_INPUTS_eco1_repair := $(ECO1_ROUTED) $(ECO1_WIRE_SITES) flow/eco_extract.tcl eco/eco1/repair.tcl eco/eco1/common.tcl flow/finish.tcl \
+STAGE_INPUTS_eco1_repair := $(ECO1_ROUTED) flow/eco_extract.tcl eco/eco1/repair.tcl eco/eco1/common.tcl flow/finish.tcl \
   flow/common.tcl flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_eco1_eco := $(ECO1_REPAIRED) $(ECO1_ROUTE_SCRIPTS)
 STAGE_INPUTS_eco1_final := $(ECO1_ECO) flow/final.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
@@ -466,14 +465,14 @@ $(ECO1_REPAIRED): $(ECO1)/repair/eco1_repair.hash
 	@mkdir -p $(dir $@)
 	STAGE_DIR=$(dir $@) INPUT=$(ECO1_ROUTED) OUTPUT=$(dir $@)named.odb $(OPENROAD) -log $(dir $@)eco_extract.log \
 	  flow/eco_extract.tcl
-	STAGE_DIR=$(dir $@) INPUT=$(dir $@)named.odb OUTPUT=$(dir $@)func_slow.odb MODE=func CORNER=slow WIRE_SITES=$(ECO1_WIRE_SITES) \
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)named.odb OUTPUT=$(dir $@)func_slow.odb MODE=func CORNER=slow \
 	  SIGNATURES=$(dir $@)named_nets.txt $(OPENROAD) \
 	  -log $(dir $@)func_slow.log eco/eco1/repair.tcl
-	STAGE_DIR=$(dir $@) INPUT=$(dir $@)func_slow.odb OUTPUT=$(dir $@)func_fast.odb MODE=func CORNER=fast WIRE_SITES=$(ECO1_WIRE_SITES) $(OPENROAD) \
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)func_slow.odb OUTPUT=$(dir $@)func_fast.odb MODE=func CORNER=fast $(OPENROAD) \
 	  -log $(dir $@)func_fast.log eco/eco1/repair.tcl
-	STAGE_DIR=$(dir $@) INPUT=$(dir $@)func_fast.odb OUTPUT=$(dir $@)shift_slow.odb MODE=shift CORNER=slow WIRE_SITES=$(ECO1_WIRE_SITES) $(OPENROAD) \
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)func_fast.odb OUTPUT=$(dir $@)shift_slow.odb MODE=shift CORNER=slow $(OPENROAD) \
 	  -log $(dir $@)shift_slow.log eco/eco1/repair.tcl
-	STAGE_DIR=$(dir $@) INPUT=$(dir $@)shift_slow.odb OUTPUT=$@ MODE=shift CORNER=fast WIRE_SITES=$(ECO1_WIRE_SITES) $(OPENROAD) \
+	STAGE_DIR=$(dir $@) INPUT=$(dir $@)shift_slow.odb OUTPUT=$@ MODE=shift CORNER=fast $(OPENROAD) \
 	  -log $(dir $@)shift_fast.log eco/eco1/repair.tcl
 
 $(ECO1_ECO): $(ECO1)/eco/eco1_eco.hash

@@ -1157,14 +1157,6 @@ with a quarter of the clock period, with the design's cells, and inserted by
   row that is wide enough for it. The fill cells under it are taken out, no
   other cell moves, and fill is drawn again in the sites left over after
   routing.
-- A place counts as 60 um nearer where the 1.0 wires leave the cell
-  routable: no Metal1 shape or Via1 landing of another net over the cell,
-  and for every signal pin a stretch between other nets' Metal2 shapes and
-  Via2 landings within the pin's Metal1 extent. The ranges come from the 1.0
-  DEF row by row, widened by 0.1 um on each side, and the stretch must be at
-  least 0.2 um. Under held 1.0 wires a new cell's pins cannot be reached,
-  and in trial eco1-14, 735 of the 809 violations of the first routing pass
-  were Metal2 shorts and spacing misses inside a new cell (record eco1-15).
 - Once every new net has a global route, the resizer repairs design rules
   and setup of the patch on global-routing parasitics to a margin of
   0.3 ns, with every 1.0 cell and net held. The global router takes patch
@@ -1255,11 +1247,24 @@ every other net into a special net of its own shapes, which the detailed
 router cannot move. Held nets that the violations name after eight
 iterations are released and routed with the changed nets in the next pass,
 up to five passes. Trial eco1-13 released 298 held nets and rerouted 841
-nets in all, against 1,027 in run clean-9, with setup at +0.0005 ns. No clean
-run has used the method yet.
+nets in all, against 1,027 in run clean-9, with setup at +0.0005 ns. Run
+clean-10 (commit a1cea18) gave the same database from an empty build folder.
 
-Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9, on the
-1.0 read multiplexer's path from ``read_address`` into ``rd_data[5]``. The
+Trials eco1-14 and eco1-15 placed new cells where the held wires leave
+their pins reachable: a place counted as 60 um nearer where no Metal1 shape
+or Via1 landing of another net lies over the cell and every signal pin has a
+gap between other nets' Metal2 shapes for its Via1. In eco1-15 the first
+routing pass left 305 violations where eco1-13 left 1,055, 136 held nets
+were released, and 690 nets were rerouted. Its whole sign-off run found one
+tap buffer's output at 304.8 fF against the limit of 300 fF, whose net the
+rule had taken from 772 um to 1,325 um, so the rule was not kept. Trial eco1-16 also
+merged tap buffers, as given above. With the held wires, these are the three
+attempts on the goal, which stays unmet, and ``signoff/pending`` gives 690
+as its best figure.
+
+Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9,
+and +0.0005 ns in runs eco1-13 and clean-10, on the 1.0 read multiplexer's
+path from ``read_address`` into ``rd_data[5]``. The
 path from ``auto_take`` through ``take`` into the 1.0 enable tree, which
 missed by 0.060 ns in run clean-8, lost the tree's first buffer
 (record eco1-12). The earlier approaches on the snapshot path are in records

@@ -50,10 +50,40 @@ nets rerouted                          841              771              690
 cells added, removed, moved            429, 1, 0        428, 1, 0        435, 1, 0
 setup WNS, func, slow (final stage)    +0.001 ns        +0.085 ns        +0.100 ns
 hold WNS, shift, fast (final stage)    +0.050 ns        +0.050 ns        +0.050 ns
+capacitance misses (sign-off, slow)    0                -                1
 =====================================  ===============  ===============  ===============
+
+Sign-off
+--------
+
+A whole sign-off run on a copy of the configuration that names t19's folder (``build/signoff/t19-full``,
+``-j 6``, 18 minutes), after the GDS stage:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst eco1_tap69/X 304.8 fF (at most 300)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst eco1_tap69/X 304.8 fF (at most 300)
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          24 of 24 items passed
+   FAIL  goals        5 of 6 items passed
+           fail nets_rerouted: 690 (at most 234)
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 28 passed; failed: routing, electrical, goals
+
+Setup was +0.100 ns and hold +0.050 ns in the sign-off too. The tap buffer ``eco1_tap69`` stands
+beside its 1.0 driver in both trials, but the patch cells that it feeds moved to places clear of the
+held wires, and its net's routed length went from 772 um in eco1-13 to 1,325 um. The insertion's
+repair saw it under the limit on global-routing parasitics, and the repair on the extracted wires
+sizes drivers only for slew. The placement rule was therefore not kept: the commit after 256a547
+took the insertion back to that of commit a1cea18, whose run clean-10 passes every check but the
+routing row and the goal. A fix would size the tap buffers for their routed load, which no trial
+has tried yet.
 
 The first pass still left 305 violations, 245 of them Metal2 shorts and spacing misses inside a new
 cell's footprint. A Via1 landing needs its Metal2 pad and the Metal2 spacing on each side, about
 0.6 um between wire edges, where the rule asked for 0.2 um between ranges that already carry 0.1 um
-of room on each side. The next trial asks for 0.5 um centred on the pin (record eco1-16). The route
-stage took 66 minutes, with two other trials and a clean run on the machine.
+of room on each side. Trial eco1-16 asked for 0.5 um centred on the pin. The route stage took 66
+minutes, with two other trials and a clean run on the machine.

@@ -61,7 +61,8 @@ cells added, removed, moved            435, 1, 0        393, 1, 0
 setup WNS, func, slow (final stage)    +0.100 ns        +0.093 ns
 =====================================  ===============  ===============
 
-The 646 is the lowest count so far, but it comes with shorts, so it is not a usable figure: the taps
-keep their buffers, and the project's scripts went back to the pin rule of eco1-15 (commit after
-3cdb329). With three attempts made (eco1-13, eco1-15, eco1-16), the goal stays in
-``signoff/pending`` with 690 from eco1-15 as its best figure.
+The 646 is the lowest count so far, but it comes with shorts, so it is not a usable figure, and the
+taps keep their buffers. Trial eco1-15's whole sign-off then failed on a capacitance pin, so the
+scripts went back to those of commit a1cea18, with the stop on unguided nets added. With three
+attempts made (eco1-13, eco1-15, eco1-16), the goal stays in ``signoff/pending`` with 690 from
+eco1-15 as its best figure, and 841 from run clean-10 as the release's.

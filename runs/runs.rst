@@ -75,6 +75,10 @@ clean-8    whole sign-off   -0.060    -0.060     0.050     0         0      2,01
 eco1-12    ECO final        0.102     0          0.050     -         -      -             5603e2f
 clean-9    whole sign-off   0.102     0          0.050     0         0      2,014,115     5603e2f, clean clone
 eco1-13    ECO sign-off     0.0005    0          0.050     -         0      -             998cf61
+eco1-14    ECO final        0.085     0          0.050     -         -      2,014,044     3cdb329 draft
+clean-10   whole sign-off   0.0005    0          0.050     0         0      2,014,099     a1cea18, clean clone
+eco1-15    ECO sign-off     0.100     0          0.050     -         0      2,014,200     256a547 scripts
+eco1-16    ECO final        0.093     0          0.050     -         4      2,013,899     3cdb329
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -161,4 +165,11 @@ of the release 1.1 database, and its 1.0 database gave clean-7's. The eco1-12 ro
 with the take gate in place of the enable tree's first buffer (record eco1-12). The clean-9 row is
 ``make signoff`` of commit 5603e2f from an empty build folder, both releases (record clean-9), with
 the figures of the release 1.1 database. The eco1-13 row is a whole sign-off run on trial t16, whose routing
-holds the 1.0 wires while the changed nets are routed (record eco1-13).
+holds the 1.0 wires while the changed nets are routed (record eco1-13). The eco1-14 and eco1-16 rows
+are the final stage's one-corner reports of trials t17 and t20, which place new cells off the 1.0
+wires, and eco1-16 also merges tap buffers; its DRC column is the violations that its route stage
+left (records eco1-14 and eco1-16). The clean-10 row is ``make signoff`` of commit a1cea18 from an
+empty build folder, both releases (record clean-10), with the figures of the release 1.1 database.
+The eco1-15 row is a whole sign-off run on trial t19, whose scripts are those of commit 256a547 but
+for its check on unguided nets; it failed on one capacitance pin, and the next commit went back to
+a1cea18's insertion (record eco1-15).

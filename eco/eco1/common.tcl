@@ -1,121 +1,6 @@
-# Metal1 and Metal2 wires and Via1 and Via2 landings of the 1.0 nets, as x ranges by row and level,
-# from wire_sites.py
-proc read_wire_sites {file_name} {
-  global wire_sites wire_starts wire_reach
-  set wire_sites [dict create]
-  set file [open $file_name]
-  while {[gets $file line] >= 0} {
-    lassign [split $line " "] y level x0 x1 net
-    dict lappend wire_sites $y,$level [list $x0 $x1 $net]
-  }
-  close $file
-  set wire_starts [dict create]
-  set wire_reach [dict create]
-  dict for {key ranges} $wire_sites {
-    set ranges [lsort -integer -index 0 $ranges]
-    dict set wire_sites $key $ranges
-    set starts {}
-    set reach 0
-    foreach range $ranges {
-      lappend starts [lindex $range 0]
-      set reach [expr {max($reach, [lindex $range 1] - [lindex $range 0])}]
-    }
-    dict set wire_starts $key $starts
-    dict set wire_reach $key $reach
-  }
-  puts "wire ranges read: [dict size $wire_sites] rows and levels"
-}
-
-# ranges of other nets' wires that reach into left to right in row y, by start
-proc foreign_ranges {y level left right own_nets} {
-  global wire_sites wire_starts wire_reach
-  if {![info exists wire_sites] || ![dict exists $wire_sites $y,$level]} {
-    return {}
-  }
-  set ranges [dict get $wire_sites $y,$level]
-  set last [lsearch -bisect -integer [dict get $wire_starts $y,$level] [expr {$right - 1}]]
-  set reach [dict get $wire_reach $y,$level]
-  set found {}
-  for {set index $last} {$index >= 0} {incr index -1} {
-    lassign [lindex $ranges $index] x0 x1 net
-    if {$x0 < $left - $reach} break
-    if {$x1 <= $left || [dict exists $own_nets $net]} continue
-    lappend found [list $x0 $x1]
-  }
-  return [lsort -integer -index 0 $found]
-}
-
-# x ranges of each signal pin's Metal1 shapes, from the cell's left edge
-proc pin_ranges {master} {
-  global pin_range_cache
-  set name [$master getName]
-  if {![info exists pin_range_cache($name)]} {
-    set pins {}
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      set ranges {}
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1"} continue
-          lappend ranges [list [$box xMin] [$box xMax]]
-        }
-      }
-      if {$ranges ne {}} {
-        lappend pins $ranges
-      }
-    }
-    set pin_range_cache($name) $pins
-  }
-  return $pin_range_cache($name)
-}
-
-# whether a stretch of at least 0.2 um of the range from left to right lies between the wires
-proc has_gap {left right wires} {
-  set start $left
-  foreach wire $wires {
-    lassign $wire x0 x1
-    if {$x1 <= $start} continue
-    if {$x0 >= $right} break
-    if {$x0 - $start >= 200} {
-      return 1
-    }
-    set start [expr {max($start, $x1)}]
-  }
-  return [expr {$right - $start >= 200}]
-}
-
-# Whether a cell at x is clear of other nets' wires: no Metal1 shape or Via1 landing over it, and
-# room for a Via1 on every pin between the Metal2 wires above.
-proc place_is_clear {x width pins cell_wires pin_wires} {
-  foreach wire $cell_wires {
-    lassign $wire x0 x1
-    if {$x0 < $x + $width && $x1 > $x} {
-      return 0
-    }
-  }
-  foreach pin $pins {
-    set reachable 0
-    foreach range $pin {
-      lassign $range left right
-      if {[has_gap [expr {$x + $left}] [expr {$x + $right}] $pin_wires]} {
-        set reachable 1
-        break
-      }
-    }
-    if {!$reachable} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # A new cell takes the nearest run of fill cells in a row that is wide enough for it, and the fill
 # cells under it are taken out. No other cell moves, and the sites left over are filled again after
 # routing.
-# Where wire ranges are read, a place where other nets' wires leave the cell's pins reachable counts
-# as 60 um nearer. In trial eco1-13, 249 of the 298 held nets that had to be released had a Metal1 or
-# Metal2 wire over a new cell, against 283 of the other 49,521 nets, and in trial eco1-14, 735 of the
-# 809 violations of the first pass were Metal2 shorts inside a new cell.
 proc legalize_new_cells {added} {
   set block [ord::get_db_block]
   set rows [dict create]
@@ -135,25 +20,14 @@ proc legalize_new_cells {added} {
   set row_ys [lsort -integer [dict keys $rows]]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
 
-  set wire_penalty [expr {[info exists ::wire_sites] ? 60000 : 0}]
   set removed 0
-  set over_wires 0
   foreach inst $added {
     set width [[$inst getMaster] getWidth]
-    set pins [pin_ranges [$inst getMaster]]
     lassign [$inst getLocation] target_x target_y
-    set own_nets [dict create]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        dict set own_nets [[$iterm getNet] getName] 1
-      }
-    }
     set best {}
     set best_cost inf
-    set best_clear 0
     foreach y [lsort -command [list nearer $target_y] $row_ys] {
-      set row_distance [expr {abs($y - $target_y)}]
-      if {$row_distance >= $best_cost} break
+      if {abs($y - $target_y) >= $best_cost} break
       if {![dict exists $fill $y]} continue
       set run_start ""
       foreach cell [concat [dict get $fill $y] {{-1 -1 {}}}] {
@@ -163,36 +37,12 @@ proc legalize_new_cells {added} {
           continue
         }
         if {$run_start ne "" && $run_end - $run_start >= $width} {
-          # the nearest place in the run, then clear places outwards from it
-          set nearest [expr {min(max($target_x - $width / 2, $run_start), $run_end - $width)}]
-          set nearest [expr {$run_start + (($nearest - $run_start) / $site) * $site}]
-          set cost [expr {abs($nearest + $width / 2 - $target_x) + $row_distance + $wire_penalty}]
+          set x [expr {min(max($target_x - $width / 2, $run_start), $run_end - $width)}]
+          set x [expr {$run_start + (($x - $run_start) / $site) * $site}]
+          set cost [expr {abs($x + $width / 2 - $target_x) + abs($y - $target_y)}]
           if {$cost < $best_cost} {
             set best_cost $cost
-            set best [list $nearest $y]
-            set best_clear 0
-          }
-          if {$wire_penalty > 0} {
-            set cell_wires [foreign_ranges $y cell $run_start $run_end $own_nets]
-            set pin_wires [foreign_ranges $y pin $run_start $run_end $own_nets]
-            set first [expr {max($run_start, $target_x - $width / 2 - ($best_cost - $row_distance))}]
-            set first [expr {$run_start + (($first - $run_start + $site - 1) / $site) * $site}]
-            set last [expr {min($run_end - $width, $target_x - $width / 2 + ($best_cost - $row_distance))}]
-            set places {}
-            for {set x $first} {$x <= $last} {incr x $site} {
-              lappend places [list [expr {abs($x + $width / 2 - $target_x)}] $x]
-            }
-            foreach place [lsort -integer -index 0 $places] {
-              lassign $place distance x
-              set cost [expr {$distance + $row_distance}]
-              if {$cost >= $best_cost} break
-              if {[place_is_clear $x $width $pins $cell_wires $pin_wires]} {
-                set best_cost $cost
-                set best [list $x $y]
-                set best_clear 1
-                break
-              }
-            }
+            set best [list $x $y]
           }
         }
         set run_start $left
@@ -203,9 +53,6 @@ proc legalize_new_cells {added} {
       error "no room for [$inst getName]"
     }
     lassign $best x y
-    if {!$best_clear && $wire_penalty > 0} {
-      incr over_wires
-    }
     set kept {}
     foreach cell [dict get $fill $y] {
       lassign $cell left right name
@@ -222,9 +69,6 @@ proc legalize_new_cells {added} {
     $inst setPlacementStatus PLACED
   }
   puts "fill cells taken out: $removed"
-  if {$wire_penalty > 0} {
-    puts "new cells with a pin or place taken by other nets' wires: $over_wires of [llength $added]"
-  }
   check_placement -verbose
 }
 

@@ -9,11 +9,6 @@ set block [ord::get_db_block]
 # nets and cells of 1.0, for the router and the frozen check
 write_net_signatures $stage_dir/start_nets.txt
 
-# 1.0 wires over the rows, which the new cells keep clear of where they can
-write_def $stage_dir/start.def
-puts [exec python3 $::env(ECO1_DIR)/wire_sites.py $stage_dir/start.def $stage_dir/wire_sites.txt]
-read_wire_sites $stage_dir/wire_sites.txt
-
 # The global router takes only the nets that change inside its incremental session, so the change is
 # made inside one and the database keeps their guides for the detailed router.
 route_layers

@@ -17,7 +17,6 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_db $::env(INPUT)
-read_wire_sites $::env(WIRE_SITES)
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 set_dont_use $dont_use_cells

@@ -64,22 +64,21 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. Run clean-9, `make signoff` on a clean clone of commit 5603e2f, rebuilt
+The design is not signed off. Run clean-10, `make signoff` on a clean clone of commit a1cea18, rebuilt
 release 1.0 with clean-7's figures and then the release 1.1 ECO. 1.0 ended SIGNOFF OPEN with 29 checks
 passed and only the routing row open: setup and hold met in both modes at every corner, electrical and
 clock slew clean, DRC, LVS, antennas and both IR cases clean. The routing row's `top_layer` item counts
 the ports' own TopMetal2 pins over the bond pads as 60 nets above Metal5. The routed database has no
 signal wire on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending` with a `tool:` reason,
-and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 28 checks
+and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 29 checks
 passed, open on the same routing row and on its rerouted-net goal (section Release 1.1), with setup
 and hold met. The project's own checks and every hand-off read-back check passed on both final
-databases in the same run (record clean-9).
+databases in the same run (record clean-10).
 
-`.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
-The figures above are clean-9's, of commit 5603e2f. Commit 998cf61 changed the ECO's routing after
-it (record eco1-13, a whole sign-off run on a trial build: 29 passed, failed only the routing tool
-row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone.
-`.ci/run` passed on a clean clone of commit 99b2c4a with an empty HOME in 492 s.
+After clean-10, commit 256a547 placed the ECO's new cells where the held 1.0 wires leave their pins
+reachable (trial eco1-15: 690 nets rerouted), and the next commit took it back when that trial's
+whole sign-off found one tap buffer output over its capacitance limit (records eco1-14 to eco1-16).
+The ECO scripts of HEAD are a1cea18's with one more stop, on a net to route that has no guide.
 
 ## Release 1.0
 
@@ -115,66 +114,57 @@ method and the netlist change are in *Prairie-TBC specification* (Release 1.1), 
 
 ![layout 1.1](runs/layout-1.1.png)
 
-The figures are those of run clean-9: `make signoff` on a clean clone of commit 5603e2f with an empty
-build folder, which rebuilt 1.0 and then the ECO (record clean-9). Its 1.0 database gave clean-7's
-sign-off figures, and the 1.0 record check passed.
+The figures are those of run clean-10: `make signoff` on a clean clone of commit a1cea18 with an empty
+build folder, which rebuilt 1.0 and then the ECO (record clean-10). Its 1.0 database is the same file
+as clean-9's and gave clean-7's sign-off figures, and the 1.0 record check passed.
 
-| target | specification | 1.0 (clean-9) | 1.1 (clean-9) | 1.1 state |
+| target | specification | 1.0 (clean-10) | 1.1 (clean-10) | 1.1 state |
 |---|---|---|---|---|
-| setup, every mode and corner | slack not negative | +0.015 ns | +0.102 ns (functional, slow; the 1.0 read multiplexer path into `rd_data[5]`) | met |
+| setup, every mode and corner | slack not negative | +0.015 ns | +0.0005 ns (functional, slow; the 1.0 read multiplexer path into `rd_data[5]`) | met |
 | hold, every mode and corner | slack not negative | +0.050 ns | +0.050 ns (shift, fast), +0.066 ns (functional, fast) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | met |
 | frozen: ports, pins, pin order, outline, placement | unchanged but the listed exception | - | unchanged; 0 cells moved, 1 removed (the dead first buffer of the snapshot enable's tree, the listed exception) | met |
-| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 428 added, 1027 nets rerouted | rerouted open |
+| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 429 added, 841 nets rerouted (690 in trial eco1-15, whose placement rule was dropped) | rerouted open |
 | equivalence and RTL match | proved | passed | passed | met |
 | bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 93.3%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
 | clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.976 ns, 0.493 ns | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.979 ns, 0.493 ns | met |
 | scan chain balance | within 5% | 615 to 636, 3.3% | 615 to 637, 3.5% | met |
 | shift simulation, memory BIST, reset simulation | pass | pass | pass (ID 0x54424302) | met |
 | static IR drop, both workloads | 1.6% | 0.44% at 67.6 mW, 0.21% at 56.0 mW | 0.44% at 67.8 mW, 0.23% at 55.8 mW | met |
 | DRC, LVS, antennas | clean | clean | clean | met |
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
-| sign-off record | a `--record` row | present | recorded again by clean-9, after the change moved the setup slack | met |
+| sign-off record | a `--record` row | present | present (clean-9's row), compared and passed | met |
 
-Release 1.1 is commit 5603e2f and its run clean-9: `make signoff` on a clean clone with an empty build
+Release 1.1 is commit a1cea18 and its run clean-10: `make signoff` on a clean clone with an empty build
 folder, then `signoff run --release` on both configurations, each with its own `--out`, in the same
-clone (1.0's started once its GDS was built, beside the later steps of `make signoff`). The four
-verdicts, as printed:
+clone once `make signoff` had ended. The four verdicts, as printed:
 
 ```
 SIGNOFF OPEN prairie_tbc-func (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 28 passed; open: routing, goals; not applicable: rebuilt, levels, faults, record
+SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt, levels, faults
 SIGNOFF FAIL prairie_tbc-func (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing, goals; not applicable: rebuilt, levels, faults
 ```
 
-The first two are `make signoff`'s, the last two the release runs'. The commit had dropped the ECO
-configuration's recorded figures, since its change moved the setup slack from −0.060 ns (clean-8) to
-+0.102 ns, so the ECO's sign-off in `make signoff` recorded them again and its release run compared
-them (record passed). The project's own scripts and the hand-off read-back checks passed on both
-final databases in the same run (record clean-9).
+The first two are `make signoff`'s, the last two the release runs'. The project's own scripts and the
+hand-off read-back checks passed on both final databases in the same run (record clean-10).
 
 | open row | figure | cause |
 |---|---|---|
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
-| 1.1 goals, `nets_rerouted` | 1027 against at most 234 in clean-9; 841 in trial eco1-13 (commit 998cf61, not yet from a clean run) | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it; in clean-9, 427 new nets and 600 1.0 nets whose pins changed or that the router moved. Commit 998cf61 holds the 1.0 wires during the ECO's routing and releases only the held nets that block a changed route (298 in eco1-13), which left 841, with setup at +0.0005 ns |
+| 1.1 goals, `nets_rerouted` | 841 against at most 234 in clean-10; 690 in trial eco1-15, the best figure, not from a clean run | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it. Three attempts were made: holding the 1.0 wires while the changed nets are routed (eco1-13 and clean-10, 841 from clean-9's 1027), placing new cells where those wires leave their pins reachable (eco1-15, 690, dropped because one tap buffer's output then reached 304.8 fF against 300 fF), and merging tap buffers (eco1-16, 646, dropped because its routing left two shorts) |
 
-The setup miss of clean-8 (−0.060 ns from `auto_take` through the new `take` gate into the 1.0
-enable tree) closed when the gate took the place of the tree's first buffer, which the snapshot
-register drove alone; that buffer is the frozen table's one exception (records eco1-12 and
-clean-9).
+Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path that lost 0.101 ns when held nets near
+it were routed again (record clean-10); trial eco1-15 gives +0.100 ns at the final stage.
 
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
-21 views, every read-back check passed in clean-9).
-`.ci/run` passed on a clean clone of commit b15f159, whose code is 5603e2f's, with an empty HOME in 512 s.
-The figures above are clean-9's, of commit 5603e2f. Commit 998cf61 changed the ECO's routing after
-it (record eco1-13, a whole sign-off run on a trial build: 29 passed, failed only the routing tool
-row and the rerouted-net goal at 841); `make signoff` has not yet been run on it from a clean clone.
-`.ci/run` passed on a clean clone of commit 99b2c4a with an empty HOME in 492 s.
-
+21 views, every read-back check passed in clean-10). The ECO scripts of HEAD differ from the release
+commit's only in a stop on a net to route that has no guide, which every routing pass of clean-10
+would have passed. `.ci/run` passed on a clean clone of commit 3cdb329 with an empty HOME in 927 s,
+with trials and a clean run beside it, and has not been run since.
 
 ## Building
 
