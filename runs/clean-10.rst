@@ -65,8 +65,8 @@ mutants, all and control               93.3%, 90.0%     93.3%, 90.0%
 =====================================  ===============  ===============
 
 Setup is met by 0.5 ps on the 1.0 read multiplexer's path from ``read_address[4]`` into
-``rd_data[5]``, which lost 0.101 ns against clean-9 when held nets near it were released and
-routed again. The routing row, tried again with signoff 1.6d on both releases, still counts the
+``rd_data[5]``, which lost 0.101 ns against clean-9 with the held-wire routing; which of its nets
+were released and routed again was not traced. The routing row, tried again with signoff 1.6d on both releases, still counts the
 ports' own TopMetal2 pins over the bond pads.
 
 After this run, commit 256a547 changed the insertion so that new cells go where the held wires

@@ -79,8 +79,10 @@ held wires, and its net's routed length went from 772 um in eco1-13 to 1,325 um.
 repair saw it under the limit on global-routing parasitics, and the repair on the extracted wires
 sizes drivers only for slew. The placement rule was therefore not kept: the commit after 256a547
 took the insertion back to that of commit a1cea18, whose run clean-10 passes every check but the
-routing row and the goal. A fix would size the tap buffers for their routed load, which no trial
-has tried yet.
+routing row and the goal. Trial t22 gave the insertion's design-rule repair a capacitance margin of
+20%, but the repair left ``eco1_tap69`` a ``sg13g2_buf_1`` on global-routing parasitics, so the
+trial was stopped in its route stage. Sizing the tap buffers for their routed load has not been
+tried.
 
 The first pass still left 305 violations, 245 of them Metal2 shorts and spacing misses inside a new
 cell's footprint. A Via1 landing needs its Metal2 pad and the Metal2 spacing on each side, about

@@ -156,15 +156,15 @@ hand-off read-back checks passed on both final databases in the same run (record
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
 | 1.1 goals, `nets_rerouted` | 841 against at most 234 in clean-10; 690 in trial eco1-15, the best figure, not from a clean run | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it. Three attempts were made: holding the 1.0 wires while the changed nets are routed (eco1-13 and clean-10, 841 from clean-9's 1027), placing new cells where those wires leave their pins reachable (eco1-15, 690, dropped because one tap buffer's output then reached 304.8 fF against 300 fF), and merging tap buffers (eco1-16, 646, dropped because its routing left two shorts) |
 
-Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path that lost 0.101 ns when held nets near
-it were routed again (record clean-10); trial eco1-15 gives +0.100 ns at the final stage.
+Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path that lost 0.101 ns against clean-9 with
+the held-wire routing; which of its nets moved was not traced (record clean-10).
 
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
 21 views, every read-back check passed in clean-10). The ECO scripts of HEAD differ from the release
 commit's only in a stop on a net to route that has no guide, which every routing pass of clean-10
-would have passed. `.ci/run` passed on a clean clone of commit 3cdb329 with an empty HOME in 927 s,
-with trials and a clean run beside it, and has not been run since.
+would have passed. `.ci/run` passed on a clean clone of commit 26bea18, whose code is HEAD's, with an
+empty HOME in 652 s.
 
 ## Building
 
