@@ -81,8 +81,11 @@ sizes drivers only for slew. The placement rule was therefore not kept: the comm
 took the insertion back to that of commit a1cea18, whose run clean-10 passes every check but the
 routing row and the goal. Trial t22 gave the insertion's design-rule repair a capacitance margin of
 20%, but the repair left ``eco1_tap69`` a ``sg13g2_buf_1`` on global-routing parasitics, so the
-trial was stopped in its route stage. Sizing the tap buffers for their routed load has not been
-tried.
+trial was stopped in its route stage. Trial t23 used ``sg13g2_buf_2`` for every tap buffer (input
+2.45 fF against 2.12 fF, limit 600 fF against 300 fF). Its route stage ended with no violation after
+five passes (550 to 671 nets), but its eco stage released three held nets, which got no guide, and
+the new stop on unguided nets ended the stage (``3 nets to route have no guide, for example
+eco1_n413``). Its figures were not measured.
 
 The first pass still left 305 violations, 245 of them Metal2 shorts and spacing misses inside a new
 cell's footprint. A Via1 landing needs its Metal2 pad and the Metal2 spacing on each side, about
