@@ -551,7 +551,7 @@ can be in the cycle after the acknowledge, so MOMENTS_READY may read 1
 again at once. A host that leaves AUTO_SNAPSHOT at 0 sees 1.0's moments,
 with MOMENTS_READY set by each manual snapshot. The scan chains keep their
 scan-in and scan-out pins, and their lengths change as the chain
-description of 1.1 gives them: 615 to 637 flops, 3.5% apart (runs clean-9 and clean-10). Memory BIST and its SPI
+description of 1.1 gives them: 615 to 637 flops, 3.5% apart (runs clean-9 to clean-11). Memory BIST and its SPI
 sequence are unchanged.
 
 Sign-off state
@@ -565,8 +565,8 @@ sign-off command. ``signoff run --release`` on that result failed on the same
 routing row alone. The figures below were given by clean-5 (commit b46420e)
 and again by clean-7 wherever its records give them.
 
-Release 1.1 is not signed off. Run clean-10, ``make signoff`` of commit
-a1cea18 on a clean clone, rebuilt 1.0 with clean-7's figures and then the
+Release 1.1 is not signed off. Run clean-11, ``make signoff`` of commit
+e3ed841 on a clean clone, rebuilt 1.0 with clean-7's figures and then the
 ECO, whose sign-off ended with SIGNOFF OPEN: 29 checks passed, the frozen
 check with no 1.0 cell moved and one dead 1.0 buffer removed as its listed
 exception, equivalence, the bench on RTL and netlists, design rules, setup

@@ -1247,8 +1247,9 @@ every other net into a special net of its own shapes, which the detailed
 router cannot move. Held nets that the violations name after eight
 iterations are released and routed with the changed nets in the next pass,
 up to five passes. Trial eco1-13 released 298 held nets and rerouted 841
-nets in all, against 1,027 in run clean-9, with setup at +0.0005 ns. Run
-clean-10 (commit a1cea18) gave the same database from an empty build folder.
+nets in all, against 1,027 in run clean-9, with setup at +0.0005 ns. Runs
+clean-10 (commit a1cea18) and clean-11 (commit e3ed841) gave the same
+figures from an empty build folder.
 
 Trials eco1-14 and eco1-15 placed new cells where the held wires leave
 their pins reachable: a place counted as 60 um nearer where no Metal1 shape
@@ -1263,8 +1264,11 @@ attempts on the goal, which stays unmet, and ``signoff/pending`` gives 690
 as its best figure.
 
 Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9,
-and +0.0005 ns in runs eco1-13 and clean-10, on the 1.0 read multiplexer's
-path from ``read_address`` into ``rd_data[5]``. The
+and +0.0005 ns in runs eco1-13, clean-10 and clean-11, on the 1.0 read
+multiplexer's path from ``read_address`` into ``rd_data[5]``, which has
++0.342 ns in 1.0. Four of its nets are held 1.0 wires that the route stage
+released beside the new read-back cells and laid again 5 to 16 fF heavier
+(record clean-11). The
 path from ``auto_take`` through ``take`` into the 1.0 enable tree, which
 missed by 0.060 ns in run clean-8, lost the tree's first buffer
 (record eco1-12). The earlier approaches on the snapshot path are in records

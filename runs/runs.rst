@@ -79,6 +79,7 @@ eco1-14    ECO final        0.085     0          0.050     -         -      2,01
 clean-10   whole sign-off   0.0005    0          0.050     0         0      2,014,099     a1cea18, clean clone
 eco1-15    ECO sign-off     0.100     0          0.050     -         0      2,014,200     256a547 scripts
 eco1-16    ECO final        0.093     0          0.050     -         4      2,013,899     3cdb329
+clean-11   whole sign-off   0.0005    0          0.050     0         0      2,014,099     e3ed841, clean clone
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -172,4 +173,6 @@ left (records eco1-14 and eco1-16). The clean-10 row is ``make signoff`` of comm
 empty build folder, both releases (record clean-10), with the figures of the release 1.1 database.
 The eco1-15 row is a whole sign-off run on trial t19, whose scripts are those of commit 256a547 but
 for its check on unguided nets; it failed on one capacitance pin, and the next commit went back to
-a1cea18's insertion (record eco1-15).
+a1cea18's insertion (record eco1-15). The clean-11 row is ``make signoff`` of commit e3ed841 from an empty
+build folder, both releases (record clean-11), with the figures of the release 1.1 database, which
+equal clean-10's.

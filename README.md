@@ -43,7 +43,7 @@ typical and fast corners with 5% OCV, in both modes.
 | bench on RTL and on the synthesized and final netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | met |
 | coverage of lines and branches | 90% | 98.997% of lines, 98.20% of branches | met |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 90.0% | met |
-| equivalence, RTL match, structure | proved | passed | met |
+| equivalence, RTL match, structure | proved | passed, compared with `scan_en` and `test_mode` at 0; the RTL match rests on 20,000 random cycles, not on proof, for 92 of 17,520 compare points (the I/Q correction's `product_a` registers among them; run clean-11) | passed, 92 points not proved |
 | clock-domain crossings | every crossing listed with its scheme | 18 of 18 | met |
 | logic cells | about 30,000 planned | 38,775 without buffers at `CORDIC_ITERATIONS` = 12 | 12 is the count nearest 30,000 |
 | die area | at most 6,249,600 um2 | 6,249,600 um2 (2,880 x 2,170 um) | met |
@@ -64,7 +64,7 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. Run clean-10, `make signoff` on a clean clone of commit a1cea18, rebuilt
+The design is not signed off. Run clean-11, `make signoff` on a clean clone of commit e3ed841, rebuilt
 release 1.0 with clean-7's figures and then the release 1.1 ECO. 1.0 ended SIGNOFF OPEN with 29 checks
 passed and only the routing row open: setup and hold met in both modes at every corner, electrical and
 clock slew clean, DRC, LVS, antennas and both IR cases clean. The routing row's `top_layer` item counts
@@ -73,12 +73,8 @@ signal wire on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending
 and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 29 checks
 passed, open on the same routing row and on its rerouted-net goal (section Release 1.1), with setup
 and hold met. The project's own checks and every hand-off read-back check passed on both final
-databases in the same run (record clean-10).
-
-After clean-10, commit 256a547 placed the ECO's new cells where the held 1.0 wires leave their pins
-reachable (trial eco1-15: 690 nets rerouted), and the next commit took it back when that trial's
-whole sign-off found one tap buffer output over its capacitance limit (records eco1-14 to eco1-16).
-The ECO scripts of HEAD are a1cea18's with one more stop, on a net to route that has no guide.
+databases in the same run (record clean-11). Its figures equal those of clean-10 (commit a1cea18),
+whose ECO scripts lacked only the stop on nets to route without a guide.
 
 ## Release 1.0
 
@@ -114,18 +110,21 @@ method and the netlist change are in *Prairie-TBC specification* (Release 1.1), 
 
 ![layout 1.1](runs/layout-1.1.png)
 
-The figures are those of run clean-10: `make signoff` on a clean clone of commit a1cea18 with an empty
-build folder, which rebuilt 1.0 and then the ECO (record clean-10). Its 1.0 database is the same file
-as clean-9's and gave clean-7's sign-off figures, and the 1.0 record check passed.
+The picture is the sealed and filled 1.1 GDS of run clean-11, drawn by `flow/snapshot.py` as for the 1.0
+picture; the run wrote the same file as clean-10.
 
-| target | specification | 1.0 (clean-10) | 1.1 (clean-10) | 1.1 state |
+The figures are those of run clean-11: `make signoff` on a clean clone of commit e3ed841 with an empty
+build folder, which rebuilt 1.0 and then the ECO (record clean-11). Its 1.0 database gave clean-7's
+sign-off figures, the 1.0 record check passed, and every figure below equals clean-10's.
+
+| target | specification | 1.0 (clean-11) | 1.1 (clean-11) | 1.1 state |
 |---|---|---|---|---|
 | setup, every mode and corner | slack not negative | +0.015 ns | +0.0005 ns (functional, slow; the 1.0 read multiplexer path into `rd_data[5]`) | met |
 | hold, every mode and corner | slack not negative | +0.050 ns | +0.050 ns (shift, fast), +0.066 ns (functional, fast) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | met |
 | frozen: ports, pins, pin order, outline, placement | unchanged but the listed exception | - | unchanged; 0 cells moved, 1 removed (the dead first buffer of the snapshot enable's tree, the listed exception) | met |
 | ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 429 added, 841 nets rerouted (690 in trial eco1-15, whose placement rule was dropped) | rerouted open |
-| equivalence and RTL match | proved | passed | passed | met |
+| equivalence and RTL match | proved | passed; 92 of 17,520 RTL match points rest on 20,000 random cycles | passed; 92 of 17,553 RTL match points rest on 20,000 random cycles, not on proof | passed, 92 points not proved |
 | bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 93.3%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
 | clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
@@ -137,7 +136,7 @@ as clean-9's and gave clean-7's sign-off figures, and the 1.0 record check passe
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
 | sign-off record | a `--record` row | present | present (clean-9's row), compared and passed | met |
 
-Release 1.1 is commit a1cea18 and its run clean-10: `make signoff` on a clean clone with an empty build
+Release 1.1 is commit e3ed841 and its run clean-11: `make signoff` on a clean clone with an empty build
 folder, then `signoff run --release` on both configurations, each with its own `--out`, in the same
 clone once `make signoff` had ended. The four verdicts, as printed:
 
@@ -149,22 +148,22 @@ SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing,
 ```
 
 The first two are `make signoff`'s, the last two the release runs'. The project's own scripts and the
-hand-off read-back checks passed on both final databases in the same run (record clean-10).
+hand-off read-back checks passed on both final databases in the same run (record clean-11).
 
 | open row | figure | cause |
 |---|---|---|
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
-| 1.1 goals, `nets_rerouted` | 841 against at most 234 in clean-10; 690 in trial eco1-15, the best figure, not from a clean run | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it. Three attempts were made: holding the 1.0 wires while the changed nets are routed (eco1-13 and clean-10, 841 from clean-9's 1027), placing new cells where those wires leave their pins reachable (eco1-15, 690, dropped because one tap buffer's output then reached 304.8 fF against 300 fF), and merging tap buffers (eco1-16, 646, dropped because its routing left two shorts) |
+| 1.1 goals, `nets_rerouted` | 841 against at most 234 in clean-11 (and clean-10); 690 in trial eco1-15, the best figure, not from a clean run | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it. Three attempts were made: holding the 1.0 wires while the changed nets are routed (eco1-13 and clean-10, 841 from clean-9's 1027), placing new cells where those wires leave their pins reachable (eco1-15, 690, dropped because one tap buffer's output then reached 304.8 fF against 300 fF), and merging tap buffers (eco1-16, 646, dropped because its routing left two shorts) |
 
-Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path that lost 0.101 ns against clean-9 with
-the held-wire routing; which of its nets moved was not traced (record clean-10).
+Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path into `rd_data[5]`, which has +0.342 ns
+in 1.0. Four of its nets were held 1.0 wires that the route stage released beside the new read-back
+cells and laid again 5 to 16 fF heavier, which slows the path by 0.343 ns (record clean-11).
 
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
-21 views, every read-back check passed in clean-10). The ECO scripts of HEAD differ from the release
-commit's only in a stop on a net to route that has no guide, which every routing pass of clean-10
-would have passed. `.ci/run` passed on a clean clone of commit 26bea18, whose code is HEAD's, with an
-empty HOME in 652 s.
+21 views, every read-back check passed in clean-11). `.ci/run` passed on a clean clone of the same
+commit, e3ed841, with an empty HOME in 563 s. Commits after e3ed841 change records and documents
+only.
 
 ## Building
 
