@@ -162,8 +162,8 @@ cells and laid again 5 to 16 fF heavier, which slows the path by 0.343 ns (recor
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
 21 views, every read-back check passed in clean-11). `.ci/run` passed on a clean clone of the same
-commit, e3ed841, with an empty HOME in 563 s. Commits after e3ed841 change records and documents
-only.
+commit, e3ed841, with an empty HOME in 563 s, and on the records commit 46685ee in 646 s. Commits
+after e3ed841 change records and documents only.
 
 ## Building
 
