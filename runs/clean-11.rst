@@ -103,6 +103,9 @@ The ECO's repair stage saw the same multiplexer short. Its functional session at
 on the parasitics of the first ECO route, read -0.146 ns into ``rd_data[10]`` from
 ``read_address[6]``, sized no ECO cell, buffered two slow drivers (one in the ``rd_data[8]`` cone,
 one at the soft reset's decode) and read -0.236 ns after them. After the last routing passes the
-final stage reads +0.001 ns into ``rd_data[5]``. Why the buffers made that session's figure worse was
-not traced. The rerouted-net goal and this margin pull the same way: the fewer held nets the route
-stage releases, the less both lose.
+final stage reads +0.001 ns into ``rd_data[5]``. The ``rd_data[8]`` buffer
+(``eco1_func_slow_drive_01``, sg13g2_buf_4) lies on the failing path itself: it adds 0.250 ns, the
+faster edges after it give back 0.160 ns, and the arrival at ``rd_data[10]`` grows from 11.234 ns to
+11.324 ns. The rule that buffers the slowest stage of a failing path does not check the path's slack
+afterwards, so it can keep a buffer that makes the path slower. The rerouted-net goal and this
+margin pull the same way: the fewer held nets the route stage releases, the less both lose.

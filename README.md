@@ -157,7 +157,10 @@ hand-off read-back checks passed on both final databases in the same run (record
 
 Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path into `rd_data[5]`, which has +0.342 ns
 in 1.0. Four of its nets were held 1.0 wires that the route stage released beside the new read-back
-cells and laid again 5 to 16 fF heavier, which slows the path by 0.343 ns (record clean-11).
+cells and laid again 5 to 16 fF heavier, which slows the path by 0.343 ns (record clean-11). The
+ECO's repair stage buffers the slowest stage of a failing path without timing the path again, and in
+clean-11 its buffer after the `rd_data[8]` cone made the path it sits on 0.090 ns slower in that
+stage's session; this weakness of the repair script is open.
 
 **Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
 the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
