@@ -203,15 +203,16 @@ $(GDS): $(BUILD)/gds/gds.hash
 	klayout -b -rd input=$(dir $@)metal_filled.gds -rd output=$@ -r flow/fill.py > $(dir $@)fill.log 2>&1
 	klayout -zz -rd input=$@ -rd output=runs/layout.png -r flow/snapshot.py
 
-# the landing checks: model and unit tests, the sign-off's source checks of 1.0 and of the 1.1 copy
-# (whose coverage and mutants, about seven minutes more, run in make signoff's whole sign-off run),
-# the flow through placement with its checks, the early sign-off run and the project's own checks on
-# the placed design
+# the landing checks: model and unit tests, the bench's scan_enable run, the sign-off's source checks
+# of 1.0 and of the 1.1 copy (whose coverage and mutants, about seven minutes more, run in make
+# signoff's whole sign-off run), the flow through placement with its checks, the early sign-off run
+# and the project's own checks on the placed design
 ci:
 	python3 -m unittest model.test_model
 	bash tests/unit/run_datapath.sh
 	bash tests/unit/run_store.sh
 	bash tests/unit/run_control.sh
+	sh tb/run_bench.sh scan_enable
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) eco1-source
 	cd $(ECO1)/source && python3 -m unittest model.test_model
@@ -240,17 +241,23 @@ clock-check: $(CTS)
 # Every step runs whatever the ones before it gave, and the summary fails the target at the end if any
 # step failed.
 # A configuration with no row in the sign-off record yet records its figures in its first whole run.
-ECO1_RECORD = $(if $(shell grep -s '^$(DESIGN_TOP)_eco1-func,' runs/signoff.csv),,--record)
+RECORD = $(if $(shell grep -s '^$(1)-func,' runs/signoff.csv),,--record)
 
 signoff:
-	rm -rf $(BUILD) $(ECO1) build/checks build/handoff build/handoff-1.1 build/signoff_logs build/signoff_summary.txt
+	rm -rf $(BUILD) $(ECO1)
+	$(MAKE) signoff-steps
+
+# the same steps on whatever the build folder holds, each stage rebuilt where its inputs' content changed
+.PHONY: signoff-steps
+signoff-steps:
+	rm -rf build/checks build/handoff build/handoff-1.1 build/signoff_logs build/signoff_summary.txt
 	tests/signoff_summary.sh run build $(MAKE) gds
 	tests/signoff_summary.sh run signoff signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) \
-	  --out build/signoff/$(DESIGN_TOP)-func & \
+	  $(call RECORD,$(DESIGN_TOP)) --out build/signoff/$(DESIGN_TOP)-func & \
 	  tests/signoff_summary.sh run eco1_build $(MAKE) eco1; \
 	  wait
 	tests/signoff_summary.sh run eco1_signoff signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(THREADS) \
-	  $(ECO1_RECORD) --out build/signoff/$(DESIGN_TOP)_eco1-func & \
+	  $(call RECORD,$(DESIGN_TOP)_eco1) --out build/signoff/$(DESIGN_TOP)_eco1-func & \
 	  $(MAKE) -s own-checks; \
 	  wait
 	tests/signoff_summary.sh run eco1_ir_shift $(MAKE) eco1-ir-shift & \
@@ -264,6 +271,7 @@ signoff:
 own-checks:
 	tests/signoff_summary.sh run ir_shift $(MAKE) ir-shift
 	tests/signoff_summary.sh run shift_sim $(MAKE) shift-sim CHECK_DATABASE=$(FINAL)
+	tests/signoff_summary.sh run scan_enable_sim $(MAKE) scan-enable-sim
 	tests/signoff_summary.sh run reset_sim $(MAKE) reset-sim
 	tests/signoff_summary.sh run measure $(MAKE) -k measure measure-clock CHECK_DATABASE=$(FINAL)
 	tests/signoff_summary.sh run floorplan_check $(MAKE) floorplan-check
@@ -273,6 +281,7 @@ eco1-own-checks:
 	tests/signoff_summary.sh run eco1_shift_sim $(MAKE) eco1-shift-sim
 	tests/signoff_summary.sh run eco1_reset_sim $(MAKE) eco1-reset-sim
 	tests/signoff_summary.sh run eco1_bist_sim $(MAKE) eco1-bist-sim
+	tests/signoff_summary.sh run eco1_scan_enable_sim $(MAKE) eco1-scan-enable-sim
 	tests/signoff_summary.sh run eco1_measure $(MAKE) -k eco1-measure eco1-clock-check
 	tests/signoff_summary.sh run eco1_floorplan_check $(MAKE) eco1-floorplan-check
 
@@ -328,7 +337,7 @@ CHECK_DATABASE ?= $(lastword $(wildcard $(PLACED) $(CTS) $(FINAL)))
 # databases before the tree stage have no clock to measure
 CHECK_CLOCK := $(filter-out $(FLOORPLAN) $(PDN) $(GLOBAL) $(PLACED),$(CHECK_DATABASE))
 
-.PHONY: checks chains shift-sim reset-sim measure measure-clock
+.PHONY: checks chains shift-sim scan-enable-sim reset-sim measure measure-clock
 
 checks: chains shift-sim reset-sim measure measure-clock
 
@@ -339,6 +348,10 @@ chains:
 
 shift-sim: chains
 	tests/shift_sim/run.sh $(CHECK_DATABASE)
+
+# the bench's scan_enable run on the final netlist, with scan_en high and test_mode low
+scan-enable-sim:
+	tests/gate_sim/run.sh $(FINAL) build/checks/scan_enable_sim scan_enable
 
 reset-sim:
 	tests/reset_sim.sh
@@ -513,8 +526,8 @@ $(ECO1_GDS): $(ECO1)/gds/eco1_gds.hash
 # register map. The clock and floorplan checks run on the final database, whose clock the ECO changed.
 ECO1_CHECKS := $(ECO1)/checks
 
-.PHONY: eco1-ir-shift eco1-chains eco1-shift-sim eco1-reset-sim eco1-bist-sim eco1-measure eco1-clock-check \
-  eco1-floorplan-check eco1-handoff
+.PHONY: eco1-ir-shift eco1-chains eco1-shift-sim eco1-reset-sim eco1-bist-sim eco1-scan-enable-sim eco1-measure \
+  eco1-clock-check eco1-floorplan-check eco1-handoff
 eco1-ir-shift:
 	signoff run signoff/$(DESIGN_TOP)_eco1.toml -D variant=shift --only power,ir -v -j $(THREADS) \
 	  --out build/signoff/$(DESIGN_TOP)_eco1-shift
@@ -531,6 +544,9 @@ eco1-reset-sim:
 
 eco1-bist-sim:
 	$(ECO1)/source/tests/bist_sim/run.sh $(abspath $(ECO1_FINAL)) $(abspath $(ECO1_CHECKS))/bist_sim
+
+eco1-scan-enable-sim:
+	$(ECO1)/source/tests/gate_sim/run.sh $(abspath $(ECO1_FINAL)) $(abspath $(ECO1_CHECKS))/scan_enable_sim scan_enable
 
 eco1-measure: eco1-chains
 	DATABASE=$(ECO1_FINAL) $(OPENROAD) -log $(ECO1_CHECKS)/measure.log tests/measure.tcl

@@ -326,9 +326,10 @@ Memory BIST
 
 The MBIST runs March C- (ten operations per word) with a solid and a
 checkerboard background on the eight banks in parallel, through their BIST
-ports. It takes 2 x 10 x 512 = 10,240 core cycles, 89 µs at 115 MHz. It runs
-in functional mode, with ``test_mode`` low, because test mode holds the bank
-enables low.
+ports. The test itself takes 2 x 10 x 512 = 10,240 core cycles, and
+MBIST_RESULT.DONE is set at most 10,251 cycles (89 µs at 115 MHz) after edge
+40 of the COMMAND write frame. It runs in functional mode, with ``test_mode``
+low, because test mode holds the bank enables low.
 
 .. list-table:: MBIST registers
    :header-rows: 1
@@ -372,8 +373,14 @@ next acquisition.
 Scan test
 =========
 
-Every flop is a scan flop, and every clock gate is an ``sg13g2_slgcp_1`` with
-its test enable on ``scan_en``. The chip has eight chains in four groups, g0
+Every flop is a scan flop, and every clock gate is an ``sg13g2_slgcp_1``. In
+release 1.1 the scan enables of the flops and the test enables of the clock
+gates take ``test_mode`` and ``scan_en`` through one AND gate ahead of the
+enable's buffer tree, so ``scan_en`` is ignored while ``test_mode`` is low.
+The release 1.0 netlist drives that tree from ``scan_en`` alone, so with
+``test_mode`` low and ``scan_en`` high every 1.0 flop loads its scan input,
+and a 1.0 chip must hold ``scan_en`` low in functional use and during the
+memory BIST. The chip has eight chains in four groups, g0
 to g3. Chain k takes ``strobe_sample[k]`` as scan-in and drives
 ``rd_data[k]`` as scan-out, and chains 2g and 2g+1 form group g. Chains never
 cross groups, so no lockup latch is needed, and no chain ends on the first
@@ -500,9 +507,11 @@ A test session runs as follows:
 With ``clk`` stopped no register changes. Only the functional and shift
 modes are constrained, so no capture clock rate is signed off. Both
 constraint sets hold ``test_mode`` and ``scan_en`` constant, so their changes
-are not timed against ``clk``. Logic equivalence is checked with ``scan_en``
-and ``test_mode`` at 0 only, and the chains themselves are checked by the
-shift simulation on the final netlist.
+are not timed against ``clk``. Logic equivalence is checked with ``test_mode``
+at 0 and ``scan_en`` free, and the testbench run ``scan_enable`` repeats a
+register write and read-back and one acquisition on the final netlist with
+``test_mode`` low and ``scan_en`` high. The chains themselves are checked by
+the shift simulation on the final netlist.
 
 Release 1.1
 ===========

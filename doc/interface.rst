@@ -39,7 +39,7 @@ the rest of this document.
    * - ``arm``
      - in
      - asynchronous
-     - A rising edge is one arm request. It must stay low and then high for at least two ``clk`` periods (17.4 ns) each, and the request reaches the mode machine three to four ``clk`` cycles after the edge.
+     - A rising edge is one arm request. It must stay low and then high for at least two ``clk`` periods (17.4 ns) each, and the request reaches the mode machine three to four ``clk`` cycles after the edge. An accepted arm sets ``done`` to 0 three to five ``clk`` cycles after the edge.
    * - ``done``
      - out
      - ``clk``
@@ -51,7 +51,7 @@ the rest of this document.
    * - ``scan_en``
      - in
      - static in functional mode
-     - Shift when ``test_mode`` and ``scan_en`` are both high. Ignored when ``test_mode`` is low.
+     - Shift when ``test_mode`` and ``scan_en`` are both high. Ignored when ``test_mode`` is low, in release 1.1. The release 1.0 netlist does not ignore it: with ``test_mode`` low and ``scan_en`` high its flops load their scan inputs, so a 1.0 chip needs ``scan_en`` low in functional use.
    * - ``spi_sck``
      - in
      - 
@@ -104,13 +104,16 @@ Strobe port
 
 Each strobe enters a 16-entry FIFO. The FIFO is emptied at most once every
 two core cycles (57.5 MS/s), so it never fills at or below the 55 MS/s
-ceiling, and strobes leave it in order. A strobe that finds the FIFO full is
-dropped. FIFO_DROPPED counts it (saturating at 0xFFFF) and
-STATUS.FIFO_OVERFLOW is set. The strobes already in the FIFO are unaffected.
-A dropped strobe removes one interval from the sequence that the unwrap
-sees, so the next residual is off by a whole nominal step and the time is
-wrong from there on, often with a slip. An acquisition with FIFO_OVERFLOW set
-is therefore invalid.
+ceiling, and strobes leave it in order. A strobe is written into the FIFO on
+the ``strobe_clk`` rising edge after the one that sampled it. It leaves the
+FIFO into the I/Q correction on the third ``clk`` rising edge after that
+write, or on the fourth when a synchronizer misses it, and later only while
+earlier strobes wait. A strobe that finds the FIFO full is dropped.
+FIFO_DROPPED counts it (saturating at 0xFFFF) and STATUS.FIFO_OVERFLOW is
+set. The strobes already in the FIFO are unaffected. A dropped strobe removes
+one interval from the sequence that the unwrap sees, so the next residual is
+off by a whole nominal step and the time is wrong from there on, often with a
+slip. An acquisition with FIFO_OVERFLOW set is therefore invalid.
 
 SPI port
 ========
@@ -393,14 +396,16 @@ AUTO_SNAPSHOT at 0 the moments behave as in 1.0, apart from MOMENTS_READY.
 Shadowing at arm
 ================
 
-These settings are copied into shadow registers in the clock cycle in which
-an arm is accepted, and the datapath and store use only the shadows:
+These settings are copied into shadow registers when an arm is accepted,
+and the datapath and store use only the shadows:
 OFFSET_I, OFFSET_Q, COEF_A, COEF_B, COEF_C, PERIOD_M, PERIOD_N, PHASE_STEP,
 TIME_STEP, BIN_SCALE, BIN_SHIFT, SLIP_LIMIT and STROBE_TARGET. A write to
 any of them is stored and read back at once and takes effect at the next
-arm, so a write during an acquisition never changes it. A write that lands
-in the same ``clk`` cycle as an arm acceptance is not in the shadow. Reads
-return the register, never the shadow. After ``rst_n`` and after a soft
+arm, so a write during an acquisition never changes it. STROBE_TARGET is
+copied in the cycle in which the arm is accepted and the other settings in
+the next cycle. A write whose register changes on the ``clk`` rising edge at
+which the arm is accepted is therefore in every shadow but STROBE_TARGET's.
+Reads return the register, never the shadow. After ``rst_n`` and after a soft
 reset the shadows hold the reset values of the registers until the next arm.
 CONTROL, SCRATCH and MOMENT_WINDOW are not shadowed and act at once.
 
@@ -450,22 +455,24 @@ state.
      - as the state above
 
 An accepted arm loads the shadows, clears STROBE_ACCEPTED and SLIP_COUNT,
-sets DONE to 0 and moves to clear. The first strobe that enters the I/Q
-correction after the acceptance restarts the unwrap, so bin 0 is at its
-time. Clear waits for the last write in flight, writes zero to every word
-of every bank in 512 cycles and moves to acquire. In acquire each strobe
-that reaches the store is accumulated and counted in STROBE_ACCEPTED, until
-STROBE_ACCEPTED equals the shadow of STROBE_TARGET. After that strobe's write
-DONE is set and the state returns to idle. A target of 0 ends the
-acquisition right after the clear. A strobe that reaches the store in any
-state other than acquire, including those after the last accepted one, is
-discarded and counted in STROBE_DISCARDED.
+sets DONE to 0 and moves to clear. The first strobe that leaves the FIFO on
+or after the ``clk`` rising edge at which the arm is accepted restarts the
+unwrap, so bin 0 is at its time. Clear waits for the last write in flight,
+writes zero to every word of every bank in 512 cycles and moves to acquire.
+In acquire each strobe that reaches the store is accumulated and counted in
+STROBE_ACCEPTED, until STROBE_ACCEPTED equals the shadow of STROBE_TARGET.
+After that strobe's write DONE is set and the state returns to idle. A target
+of 0 ends the acquisition right after the clear, so DONE returns to 1 after
+514 or 515 ``clk`` cycles, counted from the acceptance. A strobe that reaches
+the store in any state other than acquire, including those after the last
+accepted one, is discarded and counted in STROBE_DISCARDED.
 
 An accepted READOUT sends the records of bins 0 to 4,095 in order (see
 Readout port) and returns to idle with DONE still 1, so the record can be
 read again. An accepted MBIST clears MBIST_RESULT and MBIST_FAIL_ADDR0 to 7,
-sets DONE to 0 because the test overwrites the banks, runs for about 10,240
-cycles and returns to idle with MBIST_RESULT.DONE set.
+sets DONE to 0 because the test overwrites the banks, and returns to idle
+with MBIST_RESULT.DONE set at most 10,251 ``clk`` cycles after edge 40 of the
+COMMAND write.
 
 SNAPSHOT and CLEAR_STATUS are accepted in every state and are never
 refused.
@@ -477,9 +484,9 @@ A record is the 64-bit store word of one bin: the signed 40-bit sum in bits
 63:24 and the 24-bit hit count in bits 23:0. It is sent as eight bytes,
 bits 63:56 first and bits 7:0 last, and the records of bins 0 to 4,095
 follow in order, 32,768 bytes in all. Every ``rd_clk`` rising edge at which
-``rd_valid`` is high delivers one byte. Gaps with ``rd_valid`` low may occur
-between any two bytes, so the receiver counts bytes from the first one after
-the READOUT command. ``rd_valid`` and ``rd_data`` change only after
+``rd_valid`` is high delivers one byte. The 32,768 bytes follow one per
+``rd_clk`` cycle without gaps, the first within 20 ``clk`` cycles of edge 40
+of the READOUT write. ``rd_valid`` and ``rd_data`` change only after
 ``rd_clk`` falling edges, half a readout period before the rising edge at
 which the receiver samples them. Outside a readout ``rd_valid`` is low and
 ``rd_data`` is 0. At one byte per ``rd_clk`` cycle a readout takes 570 µs.
@@ -510,7 +517,7 @@ Requests that meet
    * - STROBE_DISCARDED, FIFO_DROPPED or SLIP_COUNT at its largest value
      - Holds the value. No flag is set.
    * - CLEAR_STATUS in the same cycle as an event that sets a sticky bit or counts
-     - The event is kept. The bit reads 1 or the counter reads 1 after the clear.
+     - The event is kept. The bit reads 1 or the counter reads 1 after the clear. A COMMAND write that holds CLEAR_STATUS and a request that is refused leaves REFUSED at 1.
    * - arm acceptance in the same cycle as a slip
      - SLIP_COUNT is cleared, and the slip is not counted because the store is not in acquire.
    * - moment snapshot and a strobe in the same cycle
@@ -538,7 +545,7 @@ Requests that meet
    * - strobes during a readout, clear or MBIST
      - Tracked by the front pipeline, discarded at the store and counted.
    * - arm accepted while strobes flow
-     - Strobes already inside the front pipeline reach the store during the clear and are discarded. The first strobe into the I/Q correction after the acceptance restarts the unwrap.
+     - Strobes already inside the front pipeline reach the store during the clear and are discarded. The first strobe that leaves the FIFO on or after the ``clk`` rising edge at which the arm is accepted restarts the unwrap.
 
 Resets
 ======
@@ -564,7 +571,7 @@ Resets
      - A write issued before ``spi_cs_n`` rose completes. A read request issued after edge 8 may still be answered in the core, with no effect.
    * - CONTROL.SOFT_RESET = 1
      - The acquisition path: FIFO on both sides, I/Q correction with its shadows, moments with their snapshot registers, CORDIC, unwrap with its shadows, and the store input stage. Strobes in it are lost uncounted. A clear or acquisition returns to idle with DONE 0, and STROBE_ACCEPTED keeps its count. Registers, counters and flags are kept, and a readout or MBIST continues.
-     - Strobes ignored and not counted. SPI works, with MOMENT_COUNT and SUM_* reading 0. Readout continues. ``done`` unchanged except for an aborted acquisition.
+     - Strobes ignored and not counted. SPI works, with MOMENT_COUNT and SUM_* reading 0. A SNAPSHOT has no effect and MOMENTS_READY (1.1) reads 0. Readout continues. ``done`` unchanged except for an aborted acquisition.
      - SOFT_RESET is written to 0. A strobe sampled on the first or second ``strobe_clk`` rising edge after the register changes is ignored, and one on the third or later is accepted and restarts the unwrap. An arm in the first ``clk`` cycle after the change is accepted if the state is idle.
      - An arm while SOFT_RESET is 1 is refused. A read-modify-write already started in the store completes.
 

@@ -598,8 +598,12 @@ ends, is given in *Prairie-TBC interface*, Resets.
 Test
 ====
 
-Every flop is a scan flop, and every clock gate is ``sg13g2_slgcp_1`` with
-its test enable on ``scan_en``. There are eight chains in four groups, g0 to
+Every flop is a scan flop, and every clock gate is ``sg13g2_slgcp_1``. The
+scan enables of the flops and the test enables of the clock gates share one
+buffer tree. In release 1.1 an AND gate of ``test_mode`` and ``scan_en``
+drives it, so that ``scan_en`` is ignored while ``test_mode`` is low. In
+release 1.0 the ``scan_en`` pad drives it alone, so its flops shift whenever
+``scan_en`` is high. There are eight chains in four groups, g0 to
 g3, of two chains each. Chain k takes ``strobe_sample[k]`` as scan-in and
 drives ``rd_data[k]`` as scan-out, and chains 2g and 2g+1 form group g.
 Chains are stitched by placement inside a group and never cross groups, so

@@ -71,8 +71,8 @@ name = ["u_core.u_store.u_bank*.u_sram/A_DOUT*"]
 reason = "the bank's Liberty states the 64 fF limit of A_DOUT in farads under a picofarad unit, and the SDC states it again as 0.064 pF"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-reason = "the scan multiplexers of the flops are added at placement, with their enable on scan_en, and chains are stitched through the test muxes that test_mode selects"
+hold = { test_mode = 0 }
+reason = "the scan multiplexers of the flops are added at placement, and chains are stitched through the test muxes that test_mode selects. The ECO gates their enable with test_mode, so with test_mode at 0 the netlist ignores scan_en"
 stage = "layout"
 
 # outside pins

@@ -254,6 +254,16 @@ module prairie_tbc_tb;
       strobes_sampled = strobes_sampled + 1;
   end
 
+  // acquisition window of the workload run, from the first to the last strobe of its case at the pins
+  always @(posedge strobe_clk) begin
+    if (test_name == "workload" && strobe_valid === 1'b1 && source_busy && source_mode == 1) begin
+      if (source_sent == 1)
+        $display("FIGURE acquisition_start_ns %0.1f", $realtime);
+      if (source_sent == source_limit)
+        $display("FIGURE acquisition_end_ns %0.1f", $realtime);
+    end
+  end
+
   task automatic start_strobes(input int mode, input int limit, input int gap);
     wait (!source_busy);
     source_mode = mode;
@@ -614,6 +624,9 @@ module prairie_tbc_tb;
   // power workload of shift mode, run only when asked for, so it stays out of the bench's list
   `include "shift_workload.svh"
 
+  // functional runs with scan_en high, also kept out of the bench's list
+  `include "scan_enable.svh"
+
   // watchdog and dispatch, at about twice each run's length
   real watchdog_ns = 3_000_000.0;
 
@@ -630,6 +643,11 @@ module prairie_tbc_tb;
       watchdog_ns = 8_000_000.0;
     if (test_name == "rearm")
       watchdog_ns = 12_000_000.0;
+
+    // scan_en is high from time 0, through the reset as well, and test_mode stays low
+    if (test_name == "scan_enable")
+      scan_en = 1'b1;
+
     fork
       begin
         #(watchdog_ns);
@@ -667,6 +685,7 @@ module prairie_tbc_tb;
       "phase": run_phase();
       "rearm": run_rearm();
       "shift_workload": run_shift();
+      "scan_enable": run_scan_enable();
       default: fail({"unknown run ", test_name});
     endcase
     idle_cycles(20);

@@ -66,6 +66,9 @@ functions = {
     "IOVDD": "pad ring supply, 3.3 V",
     "IOVSS": "pad ring ground",
 }
+# release 1.0 drives the scan enable tree from the pad alone
+if signoff_name == design:
+    functions["scan_en"] = "scan enable, held low in functional use because release 1.0 shifts whenever it is high"
 test_uses = {
     "clk": "shift clock, 25 MHz",
     "rst_n": "asynchronous reset of every flop, high while shifting",

@@ -94,6 +94,7 @@ own_step build
 signoff_step signoff
 shift_step ir_shift
 own_step shift_sim '^shift simulation:'
+own_step scan_enable_sim '^gate-level run '
 own_step reset_sim '^reset simulation:'
 own_step measure '^(utilization|chains):|^insertion '
 own_step floorplan_check '^chains:|^floorplan check'
@@ -105,6 +106,7 @@ shift_step eco1_ir_shift
 own_step eco1_shift_sim '^shift simulation:'
 own_step eco1_reset_sim '^reset simulation:'
 own_step eco1_bist_sim '^memory BIST:'
+own_step eco1_scan_enable_sim '^gate-level run '
 own_step eco1_measure '^(utilization|chains):|^insertion '
 own_step eco1_floorplan_check '^chains:|^floorplan check'
 own_step eco1_handoff '^handoff checks:'

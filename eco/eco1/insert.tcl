@@ -291,6 +291,40 @@ set take_place [$first_buffer getLocation]
 dict set taps take $take
 puts "enable tree net [$take getName] moved from [$first_buffer getName] to the take gate"
 
+# The pad drives the scan enable tree through one buffer, whose input moves behind a gate with test_mode,
+# so that every SCE pin, the new registers' included, sees scan_en only in test mode. The gate stands
+# at that buffer and takes test_mode from its own pad's net.
+proc pad_net {port} {
+  set pad [[ord::get_db_block] findInst [pad_of $port]]
+  foreach iterm [$pad getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      return $net
+    }
+  }
+  error "pad of $port drives no net"
+}
+set scan_loads {}
+foreach iterm [[pad_net scan_en] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend scan_loads $iterm
+  }
+}
+set tree_buffer [[lindex $scan_loads 0] getInst]
+if {[llength $scan_loads] != 1 || ![is_buffer $tree_buffer]} {
+  error "the scan_en pad drives more than the first buffer of its tree"
+}
+set scan_gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] eco1_scan_enable_gate]
+lappend added $scan_gate
+[$tree_buffer findITerm A] disconnect
+[$scan_gate findITerm A] connect [pad_net scan_en]
+[$scan_gate findITerm B] connect [pad_net test_mode]
+set scan_enable [odb::dbNet_create $block eco1_scan_enable]
+[$scan_gate findITerm X] connect $scan_enable
+[$tree_buffer findITerm A] connect $scan_enable
+set scan_gate_place [$tree_buffer getLocation]
+puts "scan enable tree behind [$scan_gate getName] with test_mode, ahead of [$tree_buffer getName]"
+
 # patch cells and their inner nets
 foreach port $patch_ports {
   lassign $port name direction bit
@@ -348,6 +382,7 @@ foreach inst $patch_insts {
 foreach inst $tap_buffers {
   set place([$inst getName]) $tap_place([$inst getName])
 }
+set place(eco1_scan_enable_gate) $scan_gate_place
 
 # the last gate of each changed next state stands beside its register
 foreach {cell name} {u_read_data_0 u_core.u_registers.rd_data[0] u_read_data_1 u_core.u_registers.rd_data[1]
