@@ -572,7 +572,11 @@ clean-7, ``make signoff`` on a clean clone, which ended with SIGNOFF OPEN:
 slew, DRC and LVS among them, with the routing check open on a fault of the
 sign-off command. ``signoff run --release`` on that result failed on the same
 routing row alone. The figures below were given by clean-5 (commit b46420e)
-and again by clean-7 wherever its records give them.
+and again by clean-7 wherever its records give them, but for the acquisition
+power, which run scan-enable-1 took over the strobes of the workload alone.
+The 1.0 netlist does not ignore ``scan_en`` while ``test_mode`` is low, so
+its equivalence and RTL match fail once ``scan_en`` is left free (run
+scan-enable-1), and a 1.0 chip must hold ``scan_en`` low in functional use.
 
 Release 1.1 is not signed off. Run clean-11, ``make signoff`` of commit
 e3ed841 on a clean clone, rebuilt 1.0 with clean-7's figures and then the
@@ -609,12 +613,12 @@ routing and the antenna check see the banks through their LEF abstract.
      - run
      - rests on
    * - power
-     - acquisition workload (55 MS/s over all banks) 67.6 mW, shift workload (every chain shifting alternating bits at 25 MHz) 56.0 mW
-     - clean-5
+     - acquisition workload (55 MS/s over all banks, over the 218.17 µs from its first to its last strobe) 72.95 mW, shift workload (every chain shifting alternating bits at 25 MHz) 56.0 mW
+     - scan-enable-1, clean-5
      - typical corner only
    * - static IR drop, limit 1.6%
-     - acquisition 0.42% VDD, 0.44% VSS (5.06 and 5.28 mV), shift 0.21% VDD, 0.20% VSS
-     - clean-5
+     - acquisition 0.47% VDD, 0.48% VSS (5.59 and 5.72 mV), shift 0.21% VDD, 0.20% VSS
+     - scan-enable-1, clean-5
      - typical power, bank LEF abstract
    * - setup and hold, both modes
      - setup +0.015 ns (functional, slow), hold +0.050 ns (shift, fast) and +0.066 ns (functional, fast)

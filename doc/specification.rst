@@ -1149,6 +1149,15 @@ with a quarter of the clock period, with the design's cells, and inserted by
   outputs took it below 0. The copies take leaves of ``rd_data[10]``'s
   clock tree with room, nearest that register, which the path captures, and
   form one run of the chain ahead of ``auto_snapshot``.
+- The ``scan_en`` pad drives the scan enable tree through one
+  ``sg13g2_buf_8``. An ``sg13g2_and2_1`` of ``scan_en`` and ``test_mode``
+  (from the ``test_mode`` pad's net) is placed beside that buffer and drives
+  its input, so every SCE pin, the new registers' included, and the test
+  enables of the bank capture gates see ``scan_en`` only in test mode. The
+  1.1 RTL gives the capture gates' test enable the same AND. Case analysis
+  holds the gate's output at 0 in the functional mode (from ``test_mode``)
+  and at 1 in the shift mode, so in both modes its SCE loads are constant
+  and no timing path runs through it.
 - Every tap on a net that keeps its 1.0 loads goes through a
   ``sg13g2_buf_1`` beside the net's driver, so that the 1.0 paths see one
   more pin and no new wire. Trial eco1-16 merged the buffers whose drivers

@@ -24,7 +24,8 @@ capture clock branches in orange along the channels, and the clock taps as magen
 The figures are those of run clean-7: `make signoff` on a clean clone of commit 624f13f with an
 empty build folder (record clean-7), on which release 1.0 stands. Where record clean-7 gives no
 figure of its own, the figure is clean-5's (commit b46420e, record clean-5), whose flow stages gave
-the same results as clean-7's at every stage that both records list. Sign-off figures are the `signoff` command's own, at the slow,
+the same results as clean-7's at every stage that both records list. The rows that name run
+scan-enable-1 come from that run, whose 1.0 database has clean-7's final DEF. Sign-off figures are the `signoff` command's own, at the slow,
 typical and fast corners with 5% OCV, in both modes.
 
 | target | specification | measured | state |
@@ -43,7 +44,8 @@ typical and fast corners with 5% OCV, in both modes.
 | bench on RTL and on the synthesized and final netlists | every run passes | 17 of 17 bench items, 24 of 24 gate-level items | met |
 | coverage of lines and branches | 90% | 98.997% of lines, 98.20% of branches | met |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 90.0% | met |
-| equivalence, RTL match, structure | proved | passed, compared with `scan_en` and `test_mode` at 0; the RTL match rests on 20,000 random cycles, not on proof, for 92 of 17,520 compare points (the I/Q correction's `product_a` registers among them; run clean-11) | passed, 92 points not proved |
+| equivalence, RTL match, structure | proved, with `test_mode` at 0 | structure passed; equivalence and RTL match fail with `scan_en` free, 4,897 of 5,017 registers differ, because every SCE pin of 1.0 takes `scan_en` alone (run scan-enable-1). With `scan_en` also held at 0 both passed, and the RTL match rested on 20,000 random cycles for 92 of 17,520 compare points (run clean-11) | open, listed |
+| `scan_en` ignored while `test_mode` is low (*Prairie-TBC interface*, Pins) | bench run `scan_enable` passes on the final netlist | fails: every flop loads its chain predecessor, 103,368 failed checks on the placed netlist; passes on RTL | open, listed |
 | clock-domain crossings | every crossing listed with its scheme | 18 of 18 | met |
 | logic cells | about 30,000 planned | 38,775 without buffers at `CORDIC_ITERATIONS` = 12 | 12 is the count nearest 30,000 |
 | die area | at most 6,249,600 um2 | 6,249,600 um2 (2,880 x 2,170 um) | met |
@@ -56,7 +58,7 @@ typical and fast corners with 5% OCV, in both modes.
 | global and detailed routing | no overflow, no violation | none, none | met |
 | antennas | no violation | none | met |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the ports' own TopMetal2 pins on the bond pads | open, `tool:` row |
-| static IR drop, acquisition workload | 1.6% at the workload's power | 0.42% VDD, 0.44% VSS (5.06 and 5.28 mV) at 67.6 mW | met |
+| static IR drop, acquisition workload | 1.6% at the workload's power | 0.47% VDD, 0.48% VSS (5.59 and 5.72 mV) at 72.95 mW, taken over the 218.17 us of strobes alone (run scan-enable-1, record ir-acquisition-2) | met |
 | static IR drop, shift workload | 1.6% at the workload's power | 0.21% VDD, 0.20% VSS at 56.0 mW | met |
 | DRC, density | no marker | none in clean-7 (clean-5 had one M5Fil.h window at 24.8%, fixed by the gds stage's Metal5 fill); the kit's extra rules are not run on a design of this size, and the Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | met |
 | LVS | clean | 24 of 24 items | met |
@@ -64,17 +66,17 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. Run clean-11, `make signoff` on a clean clone of commit e3ed841, rebuilt
-release 1.0 with clean-7's figures and then the release 1.1 ECO. 1.0 ended SIGNOFF OPEN with 29 checks
-passed and only the routing row open: setup and hold met in both modes at every corner, electrical and
-clock slew clean, DRC, LVS, antennas and both IR cases clean. The routing row's `top_layer` item counts
-the ports' own TopMetal2 pins over the bond pads as 60 nets above Metal5. The routed database has no
-signal wire on TopMetal1 or TopMetal2, so the row stays open in `signoff/pending` with a `tool:` reason,
-and the floorplan check's routing-layer line stands in for it. 1.1 ended SIGNOFF OPEN with 29 checks
-passed, open on the same routing row and on its rerouted-net goal (section Release 1.1), with setup
-and hold met. The project's own checks and every hand-off read-back check passed on both final
-databases in the same run (record clean-11). Its figures equal those of clean-10 (commit a1cea18),
-whose ECO scripts lacked only the stop on nets to route without a guide.
+The design is not signed off. The netlists of release 1.0 and of the 1.1 ECO as run in clean-11 do
+not ignore `scan_en` while `test_mode` is low, as *Prairie-TBC interface* (Pins) requires: every
+scan flop's SCE pin takes the `scan_en` pad's buffer tree alone, so with `scan_en` high every flop
+loads its chain predecessor. Release 1.0 is frozen with that fault. The release 1.1 ECO now puts an AND gate of `scan_en` and `test_mode` ahead
+of the tree's first buffer (`eco/eco1/insert.tcl`), and equivalence now compares with `scan_en` free.
+
+Run scan-enable-1 (record scan-enable-1) rebuilt release 1.0 from an empty build folder, with
+clean-11's final DEF, and signed it off at commit 8ef6c97: SIGNOFF OPEN with 26 checks passed, open
+on equivalence and RTL match (the fault above, listed in `signoff/pending`) and on the routing
+`tool:` row. Setup, hold, electrical, DRC, LVS, antennas and both IR cases are met, with the
+acquisition power now taken over the strobes alone. STATE_1_1
 
 ## Release 1.0
 
@@ -96,6 +98,13 @@ The release bars allow no open row, so the routing row that `make signoff` held 
 **The chip is not signed off.** Every other check of the sign-off, the project's own scripts and the
 hand-off read-back checks passed in run clean-7.
 
+The release 1.0 netlist does not ignore `scan_en` while `test_mode` is low: its SCE pins take
+`scan_en` alone, so a 1.0 chip must hold `scan_en` low in functional use and during the memory BIST.
+Clean-7 compared equivalence with `scan_en` held at 0 and did not see it. With `scan_en` free, run
+scan-enable-1 ended `SIGNOFF OPEN prairie_tbc-func (not signed off): 26 passed; open: equiv, rtl,
+routing`, and the equivalence and RTL match rows stand in `signoff/pending` for the frozen release,
+as does the project's gate-level run `scan_enable_sim`.
+
 ## Release 1.1 (ECO)
 
 Release 1.1 adds automatic moment snapshots (CONTROL.AUTO_SNAPSHOT, STATUS.MOMENTS_READY,
@@ -107,6 +116,9 @@ final database and GDS under `build/prairie_tbc_eco1/`. Its sign-off configurati
 `signoff/prairie_tbc_eco1.toml`, with a frozen table on the 1.0 final database and its own goals. The
 method and the netlist change are in *Prairie-TBC specification* (Release 1.1), the registers in
 *Prairie-TBC interface* and the integration notes in *Prairie-TBC integration* (Release 1.1).
+The ECO also gates the scan enable tree with `test_mode` (one `sg13g2_and2_1` ahead of the tree's
+first buffer), and the 1.1 patch gives the bank capture gates' test enable the same AND in the RTL,
+so that 1.1 ignores `scan_en` while `test_mode` is low.
 
 ![layout 1.1](runs/layout-1.1.png)
 
@@ -115,7 +127,10 @@ picture; the run wrote the same file as clean-10.
 
 The figures are those of run clean-11: `make signoff` on a clean clone of commit e3ed841 with an empty
 build folder, which rebuilt 1.0 and then the ECO (record clean-11). Its 1.0 database gave clean-7's
-sign-off figures, the 1.0 record check passed, and every figure below equals clean-10's.
+sign-off figures, the 1.0 record check passed, and every figure below equals clean-10's. They are
+the figures of the 1.1 database before the scan enable gate, whose netlist, like 1.0's, shifts
+whenever `scan_en` is high, and they were taken with `scan_en` held at 0 in equivalence and with the
+acquisition power averaged over the whole workload run. STATE_MENDED
 
 | target | specification | 1.0 (clean-11) | 1.1 (clean-11) | 1.1 state |
 |---|---|---|---|---|
@@ -177,12 +192,14 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK at `$PDK_ROO
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: model and unit tests of 1.0 and of the patched 1.1 copy, the sign-off's lock, design, bench, coverage and mutant checks of 1.0 and its lock, design and bench checks of 1.1 (1.1's coverage and mutants run in `make signoff`, to keep CI near 20 minutes), the flow through global placement with its constraint checks, the placed design's own checks and the early sign-off run |
+| `make ci` | the landing checks, run by `.ci/run`: model and unit tests of 1.0 and of the patched 1.1 copy, the bench run `scan_enable` on RTL, the sign-off's lock, design, bench, coverage and mutant checks of 1.0 and its lock, design and bench checks of 1.1 (1.1's coverage and mutants run in `make signoff`, to keep CI near 20 minutes), the flow through global placement with its constraint checks, the placed design's own checks and the early sign-off run |
 | `make place`, `make cts`, `make global-route`, `make route` | synthesis to placement with scan stitching; the clock tree with its repair and the shift-mode hold sessions; global routing with repair on the routed wires; detailed routing with diode rounds |
 | `make eco`, `make eco2` | two rounds of repair on the extracted wires of the routed chip, each followed by the router on the changed nets |
 | `make final`, `make gds` | extraction and the final reports in both modes; the sealed and filled GDS with `runs/layout.png` |
 | `make eco1` | the release 1.1 ECO on the 1.0 final database: patched sources and their synthesis, insertion, routing of the changed nets, repair, final database and GDS with `runs/layout-1.1.png` |
 | `make signoff` | everything from an empty build folder for both releases: the 1.0 flow to the GDS, then the ECO, both whole sign-off runs, both shift workloads' IR drop, the project's own checks on both final databases and both sets of hand-off views, with independent steps side by side in pairs and one line for each step in `build/signoff_summary.txt` |
+| `make signoff-steps` | the same steps on what the build folder holds, each stage rebuilt only where the content of its inputs changed |
+| `make scan-enable-sim`, `make eco1-scan-enable-sim` | the bench run `scan_enable` (`scan_en` high, `test_mode` low) on the final netlist of 1.0 or 1.1, by `tests/gate_sim/run.sh` |
 | `make eco1-handoff` | the hand-off views of 1.1 into `build/handoff-1.1/` |
 | `make handoff` | the hand-off views of the present build, each read back by a tool |
 | `make checks`, `make clock-check`, `make floorplan-check` | the project's own checks on a chosen database |
@@ -208,7 +225,10 @@ procedures.
 The testbench in `tb/` was written from *Prairie-TBC interface* and checks every record of each
 acquisition against the bit-exact model in `model/`, whose generator writes the cases in
 `tests/cases/`. Its workload run drives 55 MS/s over all banks with back-to-back hits on one bin and
-gives the activity for power, and its saturate run measures the throughput. Unit testbenches under
+gives the activity for power over the window from its first to its last strobe, and its saturate
+run measures the throughput. The run `scan_enable`, outside the bench list, holds `scan_en` high
+and `test_mode` low throughout and checks a register write and read-back and one acquisition; CI
+runs it on RTL and `make signoff` on both final netlists. Unit testbenches under
 `tests/unit/` cover each unit, and the model's own tests cover the review findings DR-1, DR-2, DR-9,
 DR-10 and DR-11. Count saturation of a bin needs 2^24 hits, which a bench run cannot reach, so it is
 tested by the store's unit testbench only.
