@@ -587,7 +587,10 @@ and hold in both modes, DRC, LVS and both IR cases among them. It misses its
 goal on rerouted nets (841 against 234) and keeps the routing row that 1.0
 has, as *Prairie-TBC specification* (Release 1.1) and ``signoff/pending``
 give them. The project's own checks and the hand-off
-read-back checks of 1.1 passed in the same run.
+read-back checks of 1.1 passed in the same run. That netlist did not yet
+have the scan enable gate, and its equivalence held ``scan_en`` at 0. The
+ECO with the gate stopped before its final database in run scan-enable-1,
+so release 1.1 as described in this document has no sign-off result yet.
 
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and

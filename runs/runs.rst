@@ -80,6 +80,7 @@ clean-10   whole sign-off   0.0005    0          0.050     0         0      2,01
 eco1-15    ECO sign-off     0.100     0          0.050     -         0      2,014,200     256a547 scripts
 eco1-16    ECO final        0.093     0          0.050     -         4      2,013,899     3cdb329
 clean-11   whole sign-off   0.0005    0          0.050     0         0      2,014,099     e3ed841, clean clone
+scan-en-1  1.0 signoff      0.015     0          0.050     0         0      2,009,236     8ef6c97, 1.1 stopped
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -175,4 +176,8 @@ The eco1-15 row is a whole sign-off run on trial t19, whose scripts are those of
 for its check on unguided nets; it failed on one capacitance pin, and the next commit went back to
 a1cea18's insertion (record eco1-15). The clean-11 row is ``make signoff`` of commit e3ed841 from an empty
 build folder, both releases (record clean-11), with the figures of the release 1.1 database, which
-equal clean-10's.
+equal clean-10's. The scan-en-1 row is run scan-enable-1: release 1.0
+rebuilt from an empty build folder with clean-11's final DEF and signed off at commit 8ef6c97 with
+``scan_en`` free in equivalence and the acquisition power window, with the figures of the 1.0
+database. Its 1.1 ECO, which adds the scan enable gate, stopped in the eco stage on a net without a
+guide (record scan-enable-1).

@@ -46,10 +46,23 @@ The 1.1 patch gives the capture gates' test enable ``test_mode & scan_en`` in th
 still describes the netlist. ``[[inserted]]`` holds ``test_mode`` alone in both configurations, so
 equivalence now compares with ``scan_en`` free.
 
-Case analysis on the 1.0 final database, slow corner, by a script that loads the final database and
-each mode's constraints (not committed): every one of the 5,025 SCE pins is at constant 0 in the
-functional mode and at constant 1 in the shift mode, so no SCE pin carries a timing path in either
-mode.
+Timing of the enable, by a script that loads a database and one mode's constraints at the slow
+corner and reads the case value of every SCE pin and the paths through the gate (a probe, not
+committed). The 1.1 database is the insertion stage's, which holds the gate and every new register;
+the later stages add only repair buffers and wires.
+
+=======================================  =====================  =====================
+mode                                     1.0 final (5,025 SCE)  1.1 inserted (5,036)
+=======================================  =====================  =====================
+functional, as constrained               all 0                  all 0, gate output 0
+functional, ``scan_en`` case lifted      all X                  all 0, gate output 0
+shift                                    all 1                  all 1, gate output 1
+=======================================  =====================  =====================
+
+``report_checks -through eco1_scan_enable_gate/X`` finds no path in either mode, since case analysis
+holds the gate constant in both. The functional constraints keep their case on ``scan_en``, which
+release 1.0 needs and which the frozen flow shares. With it lifted, 1.0's SCE pins are free while
+1.1's stay at 0 from ``test_mode``, so in 1.1 that case no longer hides a path.
 
 Run
 ---
@@ -85,6 +98,104 @@ and antennas clean. Power over the acquisition window is 72.95 mW and the drop 0
 Release 1.1
 -----------
 
-The ECO's route stage needed about 25 minutes a pass with the 1.0 sign-off beside it (pass 1 from
-19:34 to 19:57, pass 2 to 20:24). The 1.1 results are below as far as the run reached them when the
-session's work landed.
+``make eco1`` ran beside the 1.0 sign-off from 19:31. The insertion placed 425 cells (328 patch
+cells, the tap buffers, the new registers and copies, and the scan enable gate) and removed the one
+dead 1.0 buffer of the frozen table's exception. The route stage took five passes, as in eco1-13,
+but about 20 minutes each with the 1.0 sign-off and CI beside it, and ended at 21:33 with no
+violation and no antenna:
+
+.. code-block:: text
+
+   nets held: 49695, nets to route: 548, with guides: 548
+   nets held: 49445, nets to route: 798, with guides: 798
+   nets held: 49412, nets to route: 831, with guides: 831
+   nets held: 49408, nets to route: 834, with guides: 834
+   nets held: 49408, nets to route: 835, with guides: 835
+   antenna violations after routing: 0
+
+The repair stage's functional session at the slow corner read -0.133 ns and buffered three slow
+drivers, one more than in clean-11, and read -0.223 ns after them. This is the weakness that record
+clean-11 lists: the rule buffers the slowest stage of a failing path and does not time the path
+again.
+
+.. code-block:: text
+
+   func_slow before: setup wns -0.133 ns tns -0.13 ns, hold wns 0.270 ns tns 0.00 ns
+   buffer eco1_func_slow_drive_0 after u_core.u_registers.rd_data[8]$_DFFE_PN0P__D_..., edge 0.804 ns
+   buffer eco1_func_slow_drive_1 after u_core.u_registers.soft_reset$_DFFE_PN0P__D_..., edge 2.638 ns
+   buffer eco1_func_slow_drive_2 after u_core.u_unwrap.high_carry[21]$_DFF_PN0__D_sg13g2_a21oi_1_Y/Y, edge 2.690 ns
+   func_slow after: setup wns -0.223 ns tns -0.22 ns, hold wns 0.270 ns tns 0.00 ns
+
+The eco stage then stopped at 21:35 on its own check for nets to route without a guide:
+
+.. code-block:: text
+
+   nets held: 50240, nets to route: 6, with guides: 5
+   1 nets to route have no guide, for example u_core.u_unwrap.high_carry\[21\]$_DFF_PN0__D
+
+The net is the 1.0 D net of ``high_carry[21]``, which the third buffer split. The incremental global
+route of the eco stage wrote no guide for it, and why was not traced in this session. It is the
+second weakness listed in record clean-11 (a net that the eco stage must route gets no guide), met
+now for the first time outside a trial. So ``make eco1`` failed, and the 1.1 sign-off, the 1.1 own
+checks and the 1.1 hand-off views of this run failed for want of a final database. The mended 1.1
+has no routed final database and no sign-off figures.
+
+The gate-level run could not stand in on the intermediate databases either: on the insertion's and
+the repair's, Verilator stops on names that are both a cell and a net (``eco1_read_address_1``, a
+register copy and its output net, and ``eco1_func_slow_drive_12``, a repair buffer and its net).
+Release 1.1's memory BIST passed on clean-11's final database through the same netlist script, so
+a later stage must separate those names, which was not checked either.
+
+As a probe outside the project's checks, the repair stage's netlist (every cell of 1.1, wires not yet
+final) was written by the same script and its three clashing repair buffer nets renamed by hand
+with a ``_net`` suffix. The 1.1 testbench built against it with the same Verilator command as
+``tests/gate_sim/run.sh``:
+
+.. code-block:: text
+
+   [0.000 ns] run scan_enable, core clock 8.696 ns
+   [21081.076 ns] case dr1_low: 2000 strobes
+   BENCH PASS                          (695 us simulated, 13.7 s)
+   regmap: BENCH PASS                  (1 ms simulated, 22.7 s)
+
+So the gate does what it is for in the 1.1 netlist. This is not the final database's result, which
+the project's check has to give once ``make eco1`` completes.
+
+The 1.0 project checks of the same run passed, and the gate-level run fails on the 1.0 final
+netlist as on the placed one, as it must:
+
+.. code-block:: text
+
+   ir_shift         56.01 mW, drop 0.21192% VDD, 0.20367% VSS
+   shift_sim        shift simulation: passed
+   scan_enable_sim  gate-level run scan_enable: FAILED (BENCH FAIL at 169.572 ns: rd_clk did not toggle ...), 103368 checks failed (listed)
+   reset_sim        reset simulation: passed, every control output known through 400 cycles
+   measure          utilization 61.2%, chains 615 to 636 flops (3.4%), insertion 2.968 ns, skew 0.489 ns
+   floorplan_check  chains: 615 to 636 flops, 3.3% apart, floorplan check: passed
+   clock_check      insertion 2.970 ns (limit 3.500), skew 0.656 ns (limit 0.700)
+
+The run ended at 22:05 with ``make signoff-steps`` failing, as its summary gives (1.1 lines cut):
+
+.. code-block:: text
+
+   build            PASS  exit 0
+   signoff          OPEN  prairie_tbc-func (not signed off): 26 passed; open: equiv, rtl, routing; ...
+   scan_enable_sim  OPEN  exit 2: gate-level run scan_enable: FAILED (BENCH FAIL at 169.572 ns: ...)
+   handoff          PASS  handoff checks: passed
+   eco1_build       FAIL  exit 2: 1 nets to route have no guide, for example u_core.u_unwrap.high_carry\[21\]$_DFF_PN0__D
+   eco1_signoff     FAIL  FAIL prairie_tbc_eco1-func (not signed off): 6 passed; failed: gatesim, equiv, rtl, ...
+
+Every other 1.1 step failed for want of the final database, except the reset simulation, which
+needs none. The failed 1.1 sign-off run wrote four figures of its source checks to
+``runs/signoff.csv``; they were taken out again, so that the next whole run records 1.1 in full.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 8ef6c97 in 1389 s, beside the ECO's
+route stage.
+
+Not done: the 1.1 sign-off with the gate, its power over the acquisition window, its own checks and
+hand-off views, and the release runs of both configurations. The 1.0 release run was started and
+stopped after a few minutes to give the ECO its threads.
+
+Next: give a net that the eco stage must route a guide (or keep the repair from splitting a 1.0 net
+into one that gets none), time the path again after each repair buffer and take back a buffer that
+makes it slower, then rebuild ``make eco1`` and run the whole sign-off.

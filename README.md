@@ -76,7 +76,20 @@ Run scan-enable-1 (record scan-enable-1) rebuilt release 1.0 from an empty build
 clean-11's final DEF, and signed it off at commit 8ef6c97: SIGNOFF OPEN with 26 checks passed, open
 on equivalence and RTL match (the fault above, listed in `signoff/pending`) and on the routing
 `tool:` row. Setup, hold, electrical, DRC, LVS, antennas and both IR cases are met, with the
-acquisition power now taken over the strobes alone. STATE_1_1
+acquisition power now taken over the strobes alone.
+
+The 1.1 ECO with the gate did not reach a final database in that run. Its insertion and route stages
+passed, but the repair stage buffered three slow drivers, one of them on the 1.0 D net of
+`u_unwrap.high_carry[21]`, and the eco stage then stopped on its check for nets to route without a
+guide, since the incremental global route gave that split net none. The 1.1 sign-off, its own checks
+and its hand-off views therefore failed in that run, so the mended 1.1 has no sign-off figures yet,
+and the 1.1 figures below are clean-11's, of the netlist before the gate. Case analysis on the
+insertion stage's database shows all 5,036 SCE pins of 1.1 at 0 in the functional mode even with the
+case on `scan_en` lifted, where 1.0's are free, and the bench run `scan_enable` passed on the repair
+stage's netlist of 1.1 as a probe (three net names that clash with cell names renamed by hand), where
+it fails on the 1.0 final netlist with 103,368 failed checks. The open items are the guide fault of the eco stage
+and the repair stage's buffer rule, which does not time a path again after buffering it (both
+listed in record scan-enable-1), and then the whole sign-off of 1.1.
 
 ## Release 1.0
 
@@ -130,7 +143,7 @@ build folder, which rebuilt 1.0 and then the ECO (record clean-11). Its 1.0 data
 sign-off figures, the 1.0 record check passed, and every figure below equals clean-10's. They are
 the figures of the 1.1 database before the scan enable gate, whose netlist, like 1.0's, shifts
 whenever `scan_en` is high, and they were taken with `scan_en` held at 0 in equivalence and with the
-acquisition power averaged over the whole workload run. STATE_MENDED
+acquisition power averaged over the whole workload run. The ECO with the gate has not yet reached a final database (record scan-enable-1).
 
 | target | specification | 1.0 (clean-11) | 1.1 (clean-11) | 1.1 state |
 |---|---|---|---|---|
@@ -151,7 +164,7 @@ acquisition power averaged over the whole workload run. STATE_MENDED
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
 | sign-off record | a `--record` row | present | present (clean-9's row), compared and passed | met |
 
-Release 1.1 is commit e3ed841 and its run clean-11: `make signoff` on a clean clone with an empty build
+Release 1.1 without the scan enable gate is commit e3ed841 and its run clean-11: `make signoff` on a clean clone with an empty build
 folder, then `signoff run --release` on both configurations, each with its own `--out`, in the same
 clone once `make signoff` had ended. The four verdicts, as printed:
 
@@ -177,11 +190,12 @@ ECO's repair stage buffers the slowest stage of a failing path without timing th
 clean-11 its buffer after the `rd_data[8]` cone made the path it sits on 0.090 ns slower in that
 stage's session; this weakness of the repair script is open.
 
-**Neither release is signed off.** Release 1.1 closes every check but the routing `tool:` row and
-the rerouted-net goal. The hand-off views of 1.1 are in `build/handoff-1.1/` (`make eco1-handoff`,
-21 views, every read-back check passed in clean-11). `.ci/run` passed on a clean clone of the same
-commit, e3ed841, with an empty HOME in 563 s, and on the records commit 46685ee in 646 s. Commits
-after e3ed841 change records and documents only.
+**Neither release is signed off.** In clean-11, release 1.1 before the gate closed every check but the
+routing `tool:` row and the rerouted-net goal, with equivalence compared at `scan_en` 0, and its
+hand-off views passed every read-back check. `make eco1-handoff` writes them into `build/handoff-1.1/`
+once `make eco1` completes. `.ci/run` passed with an empty HOME on a clean clone of commit 8ef6c97,
+which holds the gate, in 1389 s beside the ECO's route stage, above the 20 minutes that CI aims at.
+Commits after 8ef6c97 change records and documents only.
 
 ## Building
 
