@@ -133,8 +133,11 @@ The eco stage then stopped at 21:35 on its own check for nets to route without a
    nets held: 50240, nets to route: 6, with guides: 5
    1 nets to route have no guide, for example u_core.u_unwrap.high_carry\[21\]$_DFF_PN0__D
 
-The net is the 1.0 D net of ``high_carry[21]``, which the third buffer split. The incremental global
-route of the eco stage wrote no guide for it, and why was not traced in this session. It is the
+The net is the 1.0 D net of ``high_carry[21]``, which the third buffer split. The buffer stands at
+the ``sg13g2_a21oi_1`` driver, at (1529.3, 1307.9) um, and the net that keeps the 1.0 name now runs
+from the buffer's output to the register's D pin at (2093.7, 1570.8) um, so it is not a net inside
+one routing cell. The incremental global route of the eco stage wrote no guide for it, and why was
+not traced in this session. It is the
 second weakness listed in record clean-11 (a net that the eco stage must route gets no guide), met
 now for the first time outside a trial. So ``make eco1`` failed, and the 1.1 sign-off, the 1.1 own
 checks and the 1.1 hand-off views of this run failed for want of a final database. The mended 1.1
