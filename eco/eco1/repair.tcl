@@ -26,9 +26,7 @@ if {[info exists ::env(SIGNATURES)]} {
   write_net_signatures $::env(SIGNATURES)
 }
 
-# changes inside an incremental global route, whose guides the database keeps for the router
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -start_incremental
+write_net_signatures $stage_dir/${name}_nets.txt
 
 proc report_slack {label} {
   global stage_dir name
@@ -69,41 +67,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "ECO cells sized up for setup: $sized"
 
-# Design rules and slow 1.0 stages. No 1.0 cell may change, so a driver over its slew limit, or the
-# slowest combinational stage of a failing setup path, gets a sg13g2_buf_4 beside it for all its
-# loads. The ECO's wires beside 1.0 nets add coupling: the soft reset's decode gate, at 2.49 ns
-# against 2.507 ns in 1.0, reached 2.66 ns, and the read multiplexer lost 0.12 ns (run eco1-11). Only
-# the functional session at the slow corner buffers, and the sessions after it repair hold.
+# Design rules. No 1.0 cell may change, so a driver over its slew limit gets a sg13g2_buf_4 beside it
+# for all its loads. The ECO's wires beside 1.0 nets add coupling: the soft reset's decode gate, at
+# 2.49 ns against 2.507 ns in 1.0, reached 2.66 ns (run eco1-11). Only the functional session at the
+# slow corner buffers, and the sessions after it repair hold. A failing setup path gets no buffer,
+# since a buffer after its slowest stage made the path slower in runs clean-11 and scan-enable-1.
 set buffered {}
 if {$name eq "func_slow"} {
   set report $stage_dir/${name}_electrical_before.txt
   report_check_types -max_slew -violators > $report
-  set drivers [electrical_drivers $report]
-  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
-    set slowest ""
-    set slowest_slew 0.6
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set inst [pin_iterm $pin]
-      if {[[[$inst getInst] getMaster] isSequential]} continue
-      set slew [get_property $pin slew_max]
-      if {$slew > $slowest_slew} {
-        set slowest [get_full_name $pin]
-        set slowest_slew $slew
-      }
-    }
-    if {$slowest ne ""} {
-      lappend drivers $slowest
-    }
-  }
-  foreach driver [lsort -unique $drivers] {
+  foreach driver [lsort -unique [electrical_drivers $report]] {
     set pin [get_pins $driver]
     if {[regexp {^(u_pad_|clkbuf_|clock_|shift_clock|u_core\.u_clocking\.)} $driver]} continue
     set cell_name eco1_${name}_drive_[llength $buffered]
     set location [lrange [[pin_iterm $pin] getAvgXY] 1 2]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
-      -location [lmap value $location {expr {$value / 1000.0}}] -buffer_name $cell_name -net_name $cell_name
+      -location [lmap value $location {expr {$value / 1000.0}}] -buffer_name $cell_name -net_name ${cell_name}_net
     puts [format "buffer %s after %s, edge %.3f ns" $cell_name $driver [get_property $pin slew_max]]
     set found ""
     foreach iterm [[[pin_iterm $pin] getNet] getITerms] {
@@ -155,7 +134,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
     set cell_name ${prefix}_[llength $inserted]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pin]] \
       -load_pins [list $pin_name] -location [lmap value $location {expr {$value / 1000.0}}] \
-      -buffer_name $cell_name -net_name $cell_name
+      -buffer_name $cell_name -net_name ${cell_name}_net
     puts [format "hold %.3f ns at %s: delay cell %s" $slack $pin_name $cell_name]
     set driver [[[pin_iterm $pin] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
@@ -170,7 +149,12 @@ if {[llength $inserted] > 0} {
   legalize_new_cells $inserted
 }
 
-global_route -end_incremental -congestion_report_file $stage_dir/${name}_congestion.rpt
+# Guides for the changed nets, which the eco stage's router follows. A global route run here takes only
+# the nets without wires and counts the wires of the others as used. An incremental global route
+# around these changes gave the split net of a buffered driver no guide (run scan-enable-1).
+unroute_changed_nets $stage_dir/${name}_nets.txt
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_report_file $stage_dir/${name}_congestion.rpt -verbose
 report_slack after
 report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${name}_setup_after.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${name}_hold_after.txt
