@@ -67,16 +67,47 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "ECO cells sized up for setup: $sized"
 
-# Design rules. No 1.0 cell may change, so a driver over its slew limit gets a sg13g2_buf_4 beside it
-# for all its loads. The ECO's wires beside 1.0 nets add coupling: the soft reset's decode gate, at
-# 2.49 ns against 2.507 ns in 1.0, reached 2.66 ns (run eco1-11). Only the functional session at the
-# slow corner buffers, and the sessions after it repair hold. A failing setup path gets no buffer,
-# since a buffer after its slowest stage made the path slower in runs clean-11 and scan-enable-1.
+# Design rules and slow 1.0 stages. No 1.0 cell may change, so a driver over its slew limit gets a
+# sg13g2_buf_4 beside it for all its loads. The ECO's wires beside 1.0 nets add coupling: the soft
+# reset's decode gate, at 2.49 ns against 2.507 ns in 1.0, reached 2.66 ns (run eco1-11). On each
+# failing setup path, the stage with the largest delay among the gates whose edge reaches 0.5 ns
+# gets the same buffer, where the hold slack through it covers that delay. Only the functional
+# session at the slow corner buffers, and the sessions after it repair hold in both modes.
+# In this session a buffered driver keeps the extracted load of its old wire, so the slack reported
+# after the buffers is no measure of their gain (0.090 ns worse in run scan-enable-1). The final
+# stage's extraction gives it.
 set buffered {}
 if {$name eq "func_slow"} {
   set report $stage_dir/${name}_electrical_before.txt
   report_check_types -max_slew -violators > $report
-  foreach driver [lsort -unique [electrical_drivers $report]] {
+  set drivers [electrical_drivers $report]
+
+  set stages {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
+    set points [get_property $path points]
+    lappend stages [lmap point $points {list [get_property $point pin] [get_property $point arrival]}]
+  }
+  foreach stage_list $stages {
+    set slowest ""
+    set slowest_delay 0.0
+    for {set index 1} {$index < [llength $stage_list]} {incr index} {
+      lassign [lindex $stage_list $index] pin arrival
+      if {[get_property $pin direction] ne "output"} continue
+      if {[[[[pin_iterm $pin] getInst] getMaster] isSequential]} continue
+      set delay [expr {$arrival - [lindex $stage_list $index-1 1]}]
+      if {[get_property $pin slew_max] < 0.5 || [get_property $pin slack_min] < $delay + 0.05} continue
+      if {$delay > $slowest_delay} {
+        set slowest [get_full_name $pin]
+        set slowest_delay $delay
+      }
+    }
+    if {$slowest ne ""} {
+      puts [format "slowest stage %s, %.3f ns" $slowest $slowest_delay]
+      lappend drivers $slowest
+    }
+  }
+
+  foreach driver [lsort -unique $drivers] {
     set pin [get_pins $driver]
     if {[regexp {^(u_pad_|clkbuf_|clock_|shift_clock|u_core\.u_clocking\.)} $driver]} continue
     set cell_name eco1_${name}_drive_[llength $buffered]
