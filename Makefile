@@ -408,7 +408,7 @@ ECO1_ROUTE_SCRIPTS := eco/eco1/unroute.tcl eco/eco1/held_nets.py eco/eco1/route.
 STAGE_INPUTS_eco1_route := $(ECO1_INSERTED) $(ECO1_ROUTE_SCRIPTS)
 STAGE_INPUTS_eco1_repair := $(ECO1_ROUTED) flow/eco_extract.tcl eco/eco1/repair.tcl eco/eco1/common.tcl flow/finish.tcl \
   flow/common.tcl flow/eco_common.tcl flow/rc.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC)
-STAGE_INPUTS_eco1_eco := $(ECO1_REPAIRED) $(ECO1_ROUTE_SCRIPTS)
+STAGE_INPUTS_eco1_eco := $(ECO1_REPAIRED) $(ECO1_ROUTE_SCRIPTS) eco/eco1/reroute.tcl
 STAGE_INPUTS_eco1_final := $(ECO1_ECO) flow/final.tcl flow/finish.tcl flow/common.tcl flow/rc.tcl flow/platform.tcl \
   $(FUNC_SDC) $(SHIFT_SDC)
 STAGE_INPUTS_eco1_gds := $(ECO1_FINAL) flow/snapshot.py flow/fill.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
@@ -458,7 +458,7 @@ rm -f $(dir $@)$(3)_released.txt $(dir $@)$(3)_routed.def
 for pass in 1 2 3 4 5; do \
   iterations=8; [ $$pass = 5 ] && iterations=64; \
   STAGE_DIR=$(dir $@) INPUT=$(1) SIGNATURES=$(2) NAME=$(3) $(OPENROAD) -log $(dir $@)$(3)_unroute_$$pass.log \
-    eco/eco1/unroute.tcl || exit 1; \
+    $(4) || exit 1; \
   python3 eco/eco1/held_nets.py shapes $(dir $@)$(3) || exit 1; \
   STAGE_DIR=$(dir $@) NAME=$(3) ITERATIONS=$$iterations $(ROUTE_OPENROAD) -log $(dir $@)$(3)_$$pass.log \
     eco/eco1/route.tcl || exit 1; \
@@ -471,7 +471,7 @@ endef
 
 $(ECO1_ROUTED): $(ECO1)/route/eco1_route.hash
 	@mkdir -p $(dir $@)
-	$(call eco1_route,$(ECO1_INSERTED),$(ECO1)/insert/start_nets.txt,route)
+	$(call eco1_route,$(ECO1_INSERTED),$(ECO1)/insert/start_nets.txt,route,eco/eco1/unroute.tcl)
 
 # repair on the extracted wires, one mode and corner in each session
 $(ECO1_REPAIRED): $(ECO1)/repair/eco1_repair.hash
@@ -490,7 +490,7 @@ $(ECO1_REPAIRED): $(ECO1)/repair/eco1_repair.hash
 
 $(ECO1_ECO): $(ECO1)/eco/eco1_eco.hash
 	@mkdir -p $(dir $@)
-	$(call eco1_route,$(ECO1_REPAIRED),$(ECO1)/repair/named_nets.txt,eco)
+	$(call eco1_route,$(ECO1_REPAIRED),$(ECO1)/repair/named_nets.txt,eco,eco/eco1/reroute.tcl)
 
 # final database, DEF and netlist, and each mode's timing with one corner in each session
 $(ECO1_FINAL): $(ECO1)/final/eco1_final.hash

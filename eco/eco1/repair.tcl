@@ -26,8 +26,6 @@ if {[info exists ::env(SIGNATURES)]} {
   write_net_signatures $::env(SIGNATURES)
 }
 
-write_net_signatures $stage_dir/${name}_nets.txt
-
 proc report_slack {label} {
   global stage_dir name
   set line [format "%s %s: setup wns %.3f ns tns %.2f ns, hold wns %.3f ns tns %.2f ns" $name $label \
@@ -180,12 +178,6 @@ if {[llength $inserted] > 0} {
   legalize_new_cells $inserted
 }
 
-# Guides for the changed nets, which the eco stage's router follows. A global route run here takes only
-# the nets without wires and counts the wires of the others as used. An incremental global route
-# around these changes gave the split net of a buffered driver no guide (run scan-enable-1).
-unroute_changed_nets $stage_dir/${name}_nets.txt
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_report_file $stage_dir/${name}_congestion.rpt -verbose
 report_slack after
 report_checks -path_delay max -group_path_count 10 -digits 3 > $stage_dir/${name}_setup_after.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $stage_dir/${name}_hold_after.txt
