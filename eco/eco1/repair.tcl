@@ -76,6 +76,10 @@ puts "ECO cells sized up for setup: $sized"
 # stage's extraction gives it.
 set buffered {}
 if {$name eq "func_slow"} {
+  # A driver within a tenth of the cells' 2.507 ns slew limit counts as well, since the ECO's wires
+  # routed beside its net add coupling: the unwrap's time_next[25] gate read 2.46 ns here and 2.64 ns
+  # at the final stage (run scan-enable-2). Later sessions read the constraints again.
+  set_max_transition 2.25 [current_design]
   set report $stage_dir/${name}_electrical_before.txt
   report_check_types -max_slew -violators > $report
   set drivers [electrical_drivers $report]
