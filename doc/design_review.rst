@@ -99,8 +99,8 @@ Release 1.1
 The automatic moment snapshots of release 1.1 change the architecture late,
 as an ECO on the release 1.0 database, and the plan for them was reviewed in
 the same way before the patch was written. Each finding's state is that of
-run clean-11, ``make signoff`` of commit e3ed841 on a clean clone, and of
-the release run of the ECO's configuration on its result.
+run scan-enable-2, the steps of ``make signoff`` of commit 7b18beb, whose
+1.1 database holds the scan enable gate.
 
 .. list-table::
    :header-rows: 1
@@ -115,14 +115,14 @@ the release run of the ECO's configuration on its result.
      - serious
      - The plan said that every 1.0 test passes unchanged with AUTO_SNAPSHOT at 0. The register map run expects ID 0x54424301 and CONTROL to read 0 after 0xFFFF_FFFE is written, the modes run expects STATUS[31:8] at 0 after a manual snapshot, which now sets MOMENTS_READY, and the memory BIST simulation on the final netlist reads the ID first and stops with "not run".
      - The patch changes exactly three expectations of the bench (the ID, STATUS bit 8 after a snapshot, CONTROL bit 1 read back), and patches the copies of every script that reads the ID from a netlist: the memory BIST simulation, the smoke test and the register unit test.
-     - The 12 bench runs of 1.0 with the patch's three changed expectations pass on the 1.1 RTL (sign-off bench, 17 of 17) and on its synthesized and final netlists (gatesim, 24 of 24) in run clean-11. Memory BIST on the 1.1 final netlist reads ID 0x54424302 and passes for 8 banks.
+     - The 12 bench runs of 1.0 with the patch's three changed expectations pass on the 1.1 RTL (sign-off bench, 17 of 17) and on its synthesized and final netlists (gatesim, 24 of 24) in run scan-enable-2. Memory BIST on the 1.1 final netlist reads ID 0x54424302 and passes for 8 banks.
    * - DR-14
      - serious
      - A snapshot triggered by the strobe that brings the count to the window. With a window of 64 written and AUTO_SNAPSHOT set one SPI frame later (about 115 strobes), the window is already full and stopped, so no strobe reaches it and no snapshot is taken. Lowering the window from 1,000 to 500 at a count of 600 stalls in the same way, with no flag.
      - The snapshot follows the state. It is taken in the first cycle with AUTO_SNAPSHOT at 1, the window above 0, the count at or above it and MOMENTS_READY at 0, decided one cycle ahead from the registers' next values. MOMENTS_READY is set in the snapshot's own cycle, so a window of 1 cannot overwrite an unread result.
-     - Bench run ``test=moments`` (AUTO_SNAPSHOT set after the window filled, window lowered below the count, a window of 1 at full rate, the acknowledge held off for four reads, six windows at 55 MS/s with random acknowledges, each snapshot against the model's sums) passes in clean-11's sign-off of the ECO. The moments and register unit testbenches cover each same-cycle pair cycle by cycle, and model test ``test_automatic_snapshots`` passes.
+     - Bench run ``test=moments`` (AUTO_SNAPSHOT set after the window filled, window lowered below the count, a window of 1 at full rate, the acknowledge held off for four reads, six windows at 55 MS/s with random acknowledges, each snapshot against the model's sums) passes in scan-enable-2's sign-off of the ECO. The moments and register unit testbenches cover each same-cycle pair cycle by cycle, and model test ``test_automatic_snapshots`` passes.
    * - DR-15
      - serious
      - Inserting the changed registers with their cones as new cells. A register whose next state changes (rd_data[0], [1] and [8] for the ID, CONTROL and STATUS read-back, the moments' accept) would either move under its 1.0 name or be removed under a new one, and the frozen placement check fails. A moved register also leaves its clock leaf and chain position, with the tree's skew already at 0.656 ns of 0.7 ns in the clock check.
      - A changed register keeps its cell, name and place, and only its D pin moves to the new cone. New cells are the four new registers, the copies of read_address that the decode reads, the patch gates, tap buffers, repair buffers and hold delay cells. The new snapshot enable gate drives the net of the 1.0 enable tree's first buffer, which the snapshot register drove alone, so that buffer is dead and is removed, the frozen table's one exception.
-     - Frozen check of clean-11: ports, pins, pin order, outline and placement unchanged but the listed dead buffer, 0 cells moved, 1 removed, 429 added. Clock check on the 1.1 final database: insertion 2.979 ns, skew 0.493 ns. Chains 615 to 637 flops (3.5%). Equivalence and the RTL match pass (the RTL match with 92 of 17,553 compare points on 20,000 random cycles, not on proof), and setup and hold are met in both modes. Open in the same run: the nets-rerouted goal (841 against 234; 690 in trial eco1-15), listed in ``signoff/pending``.
+     - Frozen check of scan-enable-2: ports, pins, pin order, outline and placement unchanged but the listed dead buffer, 0 cells moved, 1 removed, 440 added. Clock check on the 1.1 final database: insertion 2.978 ns, skew 0.493 ns. Chains 615 to 637 flops (3.5%). Equivalence and the RTL match pass with ``scan_en`` free (the RTL match with 91 of 17,512 compare points on 20,000 random cycles, not on proof), and setup and hold are met in both modes. Open in the same run: the nets-rerouted goal (858 against 234; 690 in trial eco1-15), listed in ``signoff/pending``.

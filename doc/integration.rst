@@ -560,7 +560,7 @@ can be in the cycle after the acknowledge, so MOMENTS_READY may read 1
 again at once. A host that leaves AUTO_SNAPSHOT at 0 sees 1.0's moments,
 with MOMENTS_READY set by each manual snapshot. The scan chains keep their
 scan-in and scan-out pins, and their lengths change as the chain
-description of 1.1 gives them: 615 to 637 flops, 3.5% apart (runs clean-9 to clean-11). Memory BIST and its SPI
+description of 1.1 gives them: 615 to 637 flops, 3.5% apart (runs clean-9 to clean-11 and scan-enable-2). Memory BIST and its SPI
 sequence are unchanged.
 
 Sign-off state
@@ -573,24 +573,21 @@ slew, DRC and LVS among them, with the routing check open on a fault of the
 sign-off command. ``signoff run --release`` on that result failed on the same
 routing row alone. The figures below were given by clean-5 (commit b46420e)
 and again by clean-7 wherever its records give them, but for the acquisition
-power, which run scan-enable-1 took over the strobes of the workload alone.
+power, which runs scan-enable-1 and scan-enable-2 took over the strobes of the workload alone.
 The 1.0 netlist does not ignore ``scan_en`` while ``test_mode`` is low, so
 its equivalence and RTL match fail once ``scan_en`` is left free (run
 scan-enable-1), and a 1.0 chip must hold ``scan_en`` low in functional use.
 
-Release 1.1 is not signed off. Run clean-11, ``make signoff`` of commit
-e3ed841 on a clean clone, rebuilt 1.0 with clean-7's figures and then the
-ECO, whose sign-off ended with SIGNOFF OPEN: 29 checks passed, the frozen
-check with no 1.0 cell moved and one dead 1.0 buffer removed as its listed
-exception, equivalence, the bench on RTL and netlists, design rules, setup
-and hold in both modes, DRC, LVS and both IR cases among them. It misses its
-goal on rerouted nets (841 against 234) and keeps the routing row that 1.0
-has, as *Prairie-TBC specification* (Release 1.1) and ``signoff/pending``
-give them. The project's own checks and the hand-off
-read-back checks of 1.1 passed in the same run. That netlist did not yet
-have the scan enable gate, and its equivalence held ``scan_en`` at 0. The
-ECO with the gate stopped before its final database in run scan-enable-1,
-so release 1.1 as described in this document has no sign-off result yet.
+Release 1.1 is not signed off. In run scan-enable-2, the steps of
+``make signoff`` on the build folder of run scan-enable-1, the ECO's
+sign-off ended with SIGNOFF OPEN: 28 checks passed, the frozen check with
+no 1.0 cell moved and one dead 1.0 buffer removed as its listed exception,
+equivalence and the RTL match with ``scan_en`` free, the bench on RTL and
+netlists, design rules, setup and hold in both modes, DRC, LVS and both IR
+cases among them. It misses its goal on rerouted nets (858 against 234) and
+keeps the routing row that 1.0 has, as *Prairie-TBC specification*
+(Release 1.1) and ``signoff/pending`` give them. The 1.1 netlist ignores
+``scan_en`` while ``test_mode`` is low.
 
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and
@@ -616,20 +613,20 @@ routing and the antenna check see the banks through their LEF abstract.
      - run
      - rests on
    * - power
-     - acquisition workload (55 MS/s over all banks, over the 218.17 µs from its first to its last strobe) 72.95 mW, shift workload (every chain shifting alternating bits at 25 MHz) 56.0 mW
-     - scan-enable-1, clean-5
+     - acquisition workload (55 MS/s over all banks, over the 218.17 µs from its first to its last strobe) 72.95 mW in 1.0 and 73.10 mW in 1.1, shift workload (every chain shifting alternating bits at 25 MHz) 56.0 mW in 1.0 and 55.8 mW in 1.1
+     - scan-enable-2, clean-5
      - typical corner only
    * - static IR drop, limit 1.6%
-     - acquisition 0.47% VDD, 0.48% VSS (5.59 and 5.72 mV), shift 0.21% VDD, 0.20% VSS
-     - scan-enable-1, clean-5
+     - 1.0: acquisition 0.47% VDD, 0.48% VSS (5.59 and 5.72 mV), shift 0.21% VDD, 0.20% VSS. 1.1: acquisition 0.47% VDD, 0.48% VSS (5.59 and 5.73 mV), shift 0.23% VDD, 0.20% VSS
+     - scan-enable-2, clean-5
      - typical power, bank LEF abstract
    * - setup and hold, both modes
-     - setup +0.015 ns (functional, slow), hold +0.050 ns (shift, fast) and +0.066 ns (functional, fast)
-     - clean-5
+     - 1.0: setup +0.015 ns (functional, slow), hold +0.050 ns (shift, fast) and +0.066 ns (functional, fast). 1.1: setup +0.036 ns, hold +0.050 ns and +0.066 ns
+     - clean-5, scan-enable-2
      - scaled nominal extraction
    * - readout port, 6.7 ns into 10 pF
-     - +0.197 ns at the slow corner
-     - clean-5
+     - +0.197 ns at the slow corner in 1.0, +0.201 ns in 1.1
+     - clean-5, scan-enable-2
      - scaled nominal extraction
    * - detailed routing, antennas
      - no violation

@@ -1181,14 +1181,23 @@ with a quarter of the clock period, with the design's cells, and inserted by
 The nets whose cells changed are routed again incrementally, with the
 antenna rounds of 1.0. Repair then runs on the extracted wires in four
 sessions of one mode and one corner each. It may size ECO cells and the new
-registers for setup. In the functional session at the slow corner, a driver
-over its slew limit and the slowest combinational stage of a failing setup
-path get a ``sg13g2_buf_4`` beside them, since no 1.0 cell may change: the
-ECO's wires beside 1.0 nets add coupling, which took the soft reset's decode
-gate from 2.49 ns to 2.66 ns against a limit of 2.507 ns (run eco1-11).
+registers for setup. In the functional session at the slow corner, no 1.0
+cell may change, so a driver gets a ``sg13g2_buf_4`` beside it when its edge
+is within a tenth of the 2.507 ns slew limit or over it. The ECO's wires
+beside 1.0 nets add coupling, which took the soft reset's decode gate from
+2.49 ns to 2.66 ns (run eco1-11) and the unwrap's ``time_next[25]`` gate from
+2.46 ns to 2.64 ns (run scan-enable-2). On each failing setup path, the stage
+with the largest delay among the gates whose edge reaches 0.5 ns gets the
+same buffer, where its hold slack covers that delay. In that session the
+driver still carries the extracted load of its old wire, so the slack that
+it reports after the buffers is no measure of them. The final stage's
+extraction is.
 Hold delay cells go at the first ECO cell on a failing path, so that the 1.0
 paths through the same endpoint keep their delay. The nets that repair
-changed are routed again, and the final stage writes the database and the
+changed are routed again. The repaired database is read from DEF and keeps no
+guides, so in every pass of that routing the changed nets and the held nets
+released after a pass lose their wires and take their guides from a global
+route, which routes only the nets without wires. The final stage writes the database and the
 timing of each mode and corner in a session of its own, as the sign-off
 times them. With both corners loaded, 1.0's final report shows the readout
 outputs at −4.72 ns against ``clk_rd``, where the sign-off measures
@@ -1276,12 +1285,16 @@ merged tap buffers, as given above. With the held wires, these are the three
 attempts on the goal, which stays unmet, and ``signoff/pending`` gives 690
 as its best figure.
 
-Functional setup at the slow corner is +0.102 ns in runs eco1-12 and clean-9,
-and +0.0005 ns in runs eco1-13, clean-10 and clean-11, on the 1.0 read
-multiplexer's path from ``read_address`` into ``rd_data[5]``, which has
-+0.342 ns in 1.0. Four of its nets are held 1.0 wires that the route stage
-released beside the new read-back cells and laid again 5 to 16 fF heavier
-(record clean-11). The
+Functional setup at the slow corner is +0.036 ns in run scan-enable-2, on the
+1.0 read multiplexer's path from ``read_address[4]`` into ``rd_data[5]``,
+which has +0.342 ns in 1.0. Route-stage passes that release held 1.0 wires
+beside the new read-back cells lay them again heavier: in runs eco1-13,
+clean-10 and clean-11 four nets of that path gained 5 to 16 fF and left
++0.0005 ns (record clean-11), and in scan-enable-2 the path into
+``rd_data[10]`` read -0.133 ns before repair, with two of its nets 6 and 7 fF
+heavier. The buffer that repair puts after that path's slowest stage
+recovered it (record scan-enable-2).
+The
 path from ``auto_take`` through ``take`` into the 1.0 enable tree, which
 missed by 0.060 ns in run clean-8, lost the tree's first buffer
 (record eco1-12). The earlier approaches on the snapshot path are in records

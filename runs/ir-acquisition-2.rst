@@ -50,5 +50,16 @@ margin to the 1.6% limit (the specification's 2% at 1.25 times the workload's po
 than three times the drop. As before the figures rest on the typical corner and the banks' LEF
 abstract, so they are estimates, glitch power is left out, and IOVDD and IOVSS are not analysed.
 
-Release 1.1 runs the same variant in its own sign-off run; its figures are in record
-scan-enable-1 where that run reached them.
+Release 1.1 ran the same variant in its sign-off of run scan-enable-2 (commit 7b18beb), on the
+final database with the scan enable gate, over the same window:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 2045 s
+         note: activity is counted from 37573.1 to 255739 ns of the run's 855786
+   PASS  ir           2 of 2 items passed, 2250 s
+         drop/VDD 0.46617 % (at most 1.6), 5.59 mV at rebuffer6501 (1542.2, 1092.87)
+         drop/VSS 0.47783 % (at most 1.6), 5.73 mV at ANTENNA_588 (1335.6, 1088.64)
+
+Its power is 73.10 mW, 0.15 mW above 1.0's, at the same worst places. Release 1.0's figures in the
+same run equal those above.

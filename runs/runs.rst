@@ -81,6 +81,7 @@ eco1-15    ECO sign-off     0.100     0          0.050     -         0      2,01
 eco1-16    ECO final        0.093     0          0.050     -         4      2,013,899     3cdb329
 clean-11   whole sign-off   0.0005    0          0.050     0         0      2,014,099     e3ed841, clean clone
 scan-en-1  1.0 signoff      0.015     0          0.050     0         0      2,009,236     8ef6c97, 1.1 stopped
+scan-en-2  whole sign-off   0.036     0          0.050     0         0      2,014,283     7b18beb, both releases
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -180,4 +181,6 @@ equal clean-10's. The scan-en-1 row is run scan-enable-1: release 1.0
 rebuilt from an empty build folder with clean-11's final DEF and signed off at commit 8ef6c97 with
 ``scan_en`` free in equivalence and the acquisition power window, with the figures of the 1.0
 database. Its 1.1 ECO, which adds the scan enable gate, stopped in the eco stage on a net without a
-guide (record scan-enable-1).
+guide (record scan-enable-1). The scan-en-2 row is run scan-enable-2: ``make signoff-steps`` of
+commit 7b18beb on scan-enable-1's build folder, which rebuilt the ECO with the scan enable gate from its
+repair stage and signed off both releases, with the figures of the 1.1 database (record scan-enable-2).

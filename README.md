@@ -21,11 +21,12 @@ capture clock branches in orange along the channels, and the clock taps as magen
 
 ## Targets and results
 
-The figures are those of run clean-7: `make signoff` on a clean clone of commit 624f13f with an
+The figures are those of release 1.0 in run clean-7: `make signoff` on a clean clone of commit 624f13f with an
 empty build folder (record clean-7), on which release 1.0 stands. Where record clean-7 gives no
 figure of its own, the figure is clean-5's (commit b46420e, record clean-5), whose flow stages gave
 the same results as clean-7's at every stage that both records list. The rows that name run
-scan-enable-1 come from that run, whose 1.0 database has clean-7's final DEF. Sign-off figures are the `signoff` command's own, at the slow,
+scan-enable-1 come from that run, whose 1.0 database has clean-7's final DEF, and run scan-enable-2
+gave the same 1.0 figures. Release 1.1's figures are in its own section below. Sign-off figures are the `signoff` command's own, at the slow,
 typical and fast corners with 5% OCV, in both modes.
 
 | target | specification | measured | state |
@@ -45,7 +46,7 @@ typical and fast corners with 5% OCV, in both modes.
 | coverage of lines and branches | 90% | 98.997% of lines, 98.20% of branches | met |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7%, 90.0% | met |
 | equivalence, RTL match, structure | proved, with `test_mode` at 0 | structure passed; equivalence and RTL match fail with `scan_en` free, 4,897 of 5,017 registers differ, because every SCE pin of 1.0 takes `scan_en` alone (run scan-enable-1). With `scan_en` also held at 0 both passed, and the RTL match rested on 20,000 random cycles for 92 of 17,520 compare points (run clean-11) | open, listed |
-| `scan_en` ignored while `test_mode` is low (*Prairie-TBC interface*, Pins) | bench run `scan_enable` passes on the final netlist | fails: every flop loads its chain predecessor, 103,368 failed checks on the placed netlist; passes on RTL | open, listed |
+| `scan_en` ignored while `test_mode` is low (*Prairie-TBC interface*, Pins) | bench run `scan_enable` passes on the final netlist | fails: every flop loads its chain predecessor, 103,368 failed checks on the final netlist (run scan-enable-2); passes on RTL and on the 1.1 final netlist | open, listed |
 | clock-domain crossings | every crossing listed with its scheme | 18 of 18 | met |
 | logic cells | about 30,000 planned | 38,775 without buffers at `CORDIC_ITERATIONS` = 12 | 12 is the count nearest 30,000 |
 | die area | at most 6,249,600 um2 | 6,249,600 um2 (2,880 x 2,170 um) | met |
@@ -66,30 +67,28 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. The netlists of release 1.0 and of the 1.1 ECO as run in clean-11 do
-not ignore `scan_en` while `test_mode` is low, as *Prairie-TBC interface* (Pins) requires: every
-scan flop's SCE pin takes the `scan_en` pad's buffer tree alone, so with `scan_en` high every flop
-loads its chain predecessor. Release 1.0 is frozen with that fault. The release 1.1 ECO now puts an AND gate of `scan_en` and `test_mode` ahead
-of the tree's first buffer (`eco/eco1/insert.tcl`), and equivalence now compares with `scan_en` free.
+The design is not signed off. Release 1.0 is frozen with a netlist that does not ignore `scan_en`
+while `test_mode` is low, as *Prairie-TBC interface* (Pins) requires: every scan flop's SCE pin
+takes the `scan_en` pad's buffer tree alone, so with `scan_en` high every flop loads its chain
+predecessor. The release 1.1 ECO puts an AND gate of `scan_en` and `test_mode` ahead of the tree's
+first buffer (`eco/eco1/insert.tcl`), and both releases' equivalence compares with `scan_en` free.
 
-Run scan-enable-1 (record scan-enable-1) rebuilt release 1.0 from an empty build folder, with
-clean-11's final DEF, and signed it off at commit 8ef6c97: SIGNOFF OPEN with 26 checks passed, open
-on equivalence and RTL match (the fault above, listed in `signoff/pending`) and on the routing
-`tool:` row. Setup, hold, electrical, DRC, LVS, antennas and both IR cases are met, with the
-acquisition power now taken over the strobes alone.
+Run scan-enable-2 (record scan-enable-2) is `make signoff-steps` of commit 7b18beb on the build folder
+of run scan-enable-1, whose 1.0 database was rebuilt from an empty folder with clean-7's final DEF.
+It rebuilt the ECO from its repair stage, since only the repair and eco stages had changed, and ran
+both sign-offs, the project's own checks on both final databases and both sets of hand-off views.
+The two verdicts, as printed:
 
-The 1.1 ECO with the gate did not reach a final database in that run. Its insertion and route stages
-passed, but the repair stage buffered three slow drivers, one of them on the 1.0 D net of
-`u_unwrap.high_carry[21]`, and the eco stage then stopped on its check for nets to route without a
-guide, since the incremental global route gave that split net none. The 1.1 sign-off, its own checks
-and its hand-off views therefore failed in that run, so the mended 1.1 has no sign-off figures yet,
-and the 1.1 figures below are clean-11's, of the netlist before the gate. Case analysis on the
-insertion stage's database shows all 5,036 SCE pins of 1.1 at 0 in the functional mode even with the
-case on `scan_en` lifted, where 1.0's are free, and the bench run `scan_enable` passed on the repair
-stage's netlist of 1.1 as a probe (three net names that clash with cell names renamed by hand), where
-it fails on the 1.0 final netlist with 103,368 failed checks. The open items are the guide fault of the eco stage
-and the repair stage's buffer rule, which does not time a path again after buffering it (both
-listed in record scan-enable-1), and then the whole sign-off of 1.1.
+```
+SIGNOFF OPEN prairie_tbc-func (not signed off): 27 passed; open: equiv, rtl, routing; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 28 passed; open: routing, goals; not applicable: rebuilt, levels, faults, record
+```
+
+Release 1.0 stays open on equivalence and the RTL match (its scan enable fault) and on the routing
+`tool:` row. Release 1.1 closes every check of the sign-off but the routing `tool:` row and the
+rerouted-net goal, with setup +0.036 ns and hold +0.050 ns, and the bench run `scan_enable` passes
+on its final netlist, where it fails on 1.0's. Both IR cases are met in both releases, with the
+acquisition power taken over the strobes alone.
 
 ## Release 1.0
 
@@ -113,10 +112,10 @@ hand-off read-back checks passed in run clean-7.
 
 The release 1.0 netlist does not ignore `scan_en` while `test_mode` is low: its SCE pins take
 `scan_en` alone, so a 1.0 chip must hold `scan_en` low in functional use and during the memory BIST.
-Clean-7 compared equivalence with `scan_en` held at 0 and did not see it. With `scan_en` free, run
-scan-enable-1 ended `SIGNOFF OPEN prairie_tbc-func (not signed off): 26 passed; open: equiv, rtl,
-routing`, and the equivalence and RTL match rows stand in `signoff/pending` for the frozen release,
-as does the project's gate-level run `scan_enable_sim`.
+Clean-7 compared equivalence with `scan_en` held at 0 and did not see it. With `scan_en` free, runs
+scan-enable-1 and scan-enable-2 ended open on equivalence, the RTL match and routing (26 and 27
+checks passed, the second with its record compared), and the equivalence and RTL match rows stand
+in `signoff/pending` for the frozen release, as does the project's gate-level run `scan_enable_sim`.
 
 ## Release 1.1 (ECO)
 
@@ -135,67 +134,55 @@ so that 1.1 ignores `scan_en` while `test_mode` is low.
 
 ![layout 1.1](runs/layout-1.1.png)
 
-The picture is the sealed and filled 1.1 GDS of run clean-11, drawn by `flow/snapshot.py` as for the 1.0
-picture; the run wrote the same file as clean-10.
+The picture is the sealed and filled 1.1 GDS of run scan-enable-2, drawn by `flow/snapshot.py` as for
+the 1.0 picture.
 
-The figures are those of run clean-11: `make signoff` on a clean clone of commit e3ed841 with an empty
-build folder, which rebuilt 1.0 and then the ECO (record clean-11). Its 1.0 database gave clean-7's
-sign-off figures, the 1.0 record check passed, and every figure below equals clean-10's. They are
-the figures of the 1.1 database before the scan enable gate, whose netlist, like 1.0's, shifts
-whenever `scan_en` is high, and they were taken with `scan_en` held at 0 in equivalence and with the
-acquisition power averaged over the whole workload run. The ECO with the gate has not yet reached a final database (record scan-enable-1).
+The figures are those of run scan-enable-2 (record scan-enable-2): `make signoff-steps` of commit
+7b18beb, whose 1.0 database has clean-7's final DEF and gave clean-7's sign-off figures, and whose ECO
+was rebuilt from its repair stage on the insertion and route stages of run scan-enable-1. The 1.1
+sign-off wrote its figures to `runs/signoff.csv` in this run, so its record was not compared.
 
-| target | specification | 1.0 (clean-11) | 1.1 (clean-11) | 1.1 state |
+| target | specification | 1.0 (scan-enable-2) | 1.1 (scan-enable-2) | 1.1 state |
 |---|---|---|---|---|
-| setup, every mode and corner | slack not negative | +0.015 ns | +0.0005 ns (functional, slow; the 1.0 read multiplexer path into `rd_data[5]`) | met |
+| setup, every mode and corner | slack not negative | +0.015 ns | +0.036 ns (functional, slow; the 1.0 read multiplexer path from `read_address[4]` into `rd_data[5]`) | met |
 | hold, every mode and corner | slack not negative | +0.050 ns | +0.050 ns (shift, fast), +0.066 ns (functional, fast) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over | none over | met |
 | frozen: ports, pins, pin order, outline, placement | unchanged but the listed exception | - | unchanged; 0 cells moved, 1 removed (the dead first buffer of the snapshot enable's tree, the listed exception) | met |
-| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 429 added, 841 nets rerouted (690 in trial eco1-15, whose placement rule was dropped) | rerouted open |
-| equivalence and RTL match | proved | passed; 92 of 17,520 RTL match points rest on 20,000 random cycles | passed; 92 of 17,553 RTL match points rest on 20,000 random cycles, not on proof | passed, 92 points not proved |
+| ECO goals | 0 moved, at most 482 added and 234 rerouted | - | 0 moved, 440 added, 858 nets rerouted (690 in trial eco1-15, whose placement rule was dropped) | rerouted open |
+| equivalence and RTL match, `scan_en` free | proved | both fail, 4,897 of 5,017 registers differ (the 1.0 scan enable fault) | passed; 91 of 17,512 RTL match points rest on 20,000 random cycles, not on proof | passed, 91 points not proved |
+| `scan_en` ignored while `test_mode` is low | bench run `scan_enable` passes on the final netlist | fails, 103,368 failed checks | passes | met |
 | bench on RTL and netlists | every run passes | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | met |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 98.997%, 98.20%; 93.3%, 90.0% | 99.01%, 98.24%; 93.3%, 90.0% | met |
 | clock-domain crossings | every crossing listed | 18 of 18 | 18 of 18 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.979 ns, 0.493 ns | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.968 ns, 0.489 ns | 2.978 ns, 0.493 ns | met |
 | scan chain balance | within 5% | 615 to 636, 3.3% | 615 to 637, 3.5% | met |
 | shift simulation, memory BIST, reset simulation | pass | pass | pass (ID 0x54424302) | met |
-| static IR drop, both workloads | 1.6% | 0.44% at 67.6 mW, 0.21% at 56.0 mW | 0.44% at 67.8 mW, 0.23% at 55.8 mW | met |
+| static IR drop, acquisition (over its strobes) and shift | 1.6% | 0.48% at 72.95 mW, 0.21% at 56.0 mW | 0.48% at 73.10 mW, 0.23% at 55.8 mW | met |
 | DRC, LVS, antennas | clean | clean | clean | met |
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
-| sign-off record | a `--record` row | present | present (clean-9's row), compared and passed | met |
-
-Release 1.1 without the scan enable gate is commit e3ed841 and its run clean-11: `make signoff` on a clean clone with an empty build
-folder, then `signoff run --release` on both configurations, each with its own `--out`, in the same
-clone once `make signoff` had ended. The four verdicts, as printed:
-
-```
-SIGNOFF OPEN prairie_tbc-func (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt, levels, faults
-SIGNOFF FAIL prairie_tbc-func (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing, goals; not applicable: rebuilt, levels, faults
-```
-
-The first two are `make signoff`'s, the last two the release runs'. The project's own scripts and the
-hand-off read-back checks passed on both final databases in the same run (record clean-11).
 
 | open row | figure | cause |
 |---|---|---|
 | 1.0 and 1.1 routing, `top_layer` (`tool:`) | 60 nets above Metal5, for example `arm` on TopMetal2 at (960, 105) um | the ports' own TopMetal2 pins over the bond pads are counted as signal routing; the routed databases have no signal wire above Metal5, and the floorplan check's routing-layer line stands in |
-| 1.1 goals, `nets_rerouted` | 841 against at most 234 in clean-11 (and clean-10); 690 in trial eco1-15, the best figure, not from a clean run | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it. Three attempts were made: holding the 1.0 wires while the changed nets are routed (eco1-13 and clean-10, 841 from clean-9's 1027), placing new cells where those wires leave their pins reachable (eco1-15, 690, dropped because one tap buffer's output then reached 304.8 fF against 300 fF), and merging tap buffers (eco1-16, 646, dropped because its routing left two shorts) |
+| 1.0 equivalence and RTL match | 4,897 of 5,017 registers differ from the synthesized netlist, 4,742 of 4,891 from the RTL | the frozen 1.0 netlist drives every SCE pin from `scan_en` alone; 1.1 gates it |
+| 1.0 `scan_enable_sim` | 103,368 failed checks on the final netlist | the same fault |
+| 1.1 goals, `nets_rerouted` | 858 against at most 234 in scan-enable-2; 841 in clean-10 and clean-11; 690 in trial eco1-15, the best figure, not from a clean run | the goal doubles trial eco1-2, whose 241 new nets were unrouted and not counted, so the new nets of that trial's own patch already exceed it. Three attempts were made: holding the 1.0 wires while the changed nets are routed (eco1-13 and clean-10, 841 from clean-9's 1027), placing new cells where those wires leave their pins reachable (eco1-15, 690, dropped because one tap buffer's output then reached 304.8 fF against 300 fF), and merging tap buffers (eco1-16, 646, dropped because its routing left two shorts) |
 
-Setup in 1.1 is met by 0.5 ps on a 1.0 read multiplexer path into `rd_data[5]`, which has +0.342 ns
-in 1.0. Four of its nets were held 1.0 wires that the route stage released beside the new read-back
-cells and laid again 5 to 16 fF heavier, which slows the path by 0.343 ns (record clean-11). The
-ECO's repair stage buffers the slowest stage of a failing path without timing the path again, and in
-clean-11 its buffer after the `rd_data[8]` cone made the path it sits on 0.090 ns slower in that
-stage's session; this weakness of the repair script is open.
+The ECO's repair stage buffers, beside the 1.0 driver, every gate within a tenth of the 2.507 ns
+slew limit and the slowest heavily loaded stage of each failing setup path, since no 1.0 cell may
+change. In scan-enable-2 it buffered 13 drivers. One of them recovered a 1.0 read multiplexer path
+into `rd_data[10]` from -0.133 ns, after the route stage had laid two of its nets 6 and 7 fF heavier,
+and ten of them keep 1.0 gates near the limit from crossing it once the ECO's wires are routed
+beside their nets. The eco stage routes its nets along guides from a global route of the nets
+without wires, since the repaired database keeps none (record scan-enable-2).
 
-**Neither release is signed off.** In clean-11, release 1.1 before the gate closed every check but the
-routing `tool:` row and the rerouted-net goal, with equivalence compared at `scan_en` 0, and its
-hand-off views passed every read-back check. `make eco1-handoff` writes them into `build/handoff-1.1/`
-once `make eco1` completes. `.ci/run` passed with an empty HOME on a clean clone of commit 8ef6c97,
-which holds the gate, in 1389 s beside the ECO's route stage, above the 20 minutes that CI aims at.
-Commits after 8ef6c97 change records and documents only.
+The release runs (`signoff run --release`, each with its own `--out`) of both configurations on this
+run's databases had not ended when this was written. The release bars allow no open row, so both
+must fail on the rows above.
+
+`.ci/run` passed with HOME set to an empty folder, on a clean clone of commit 7b18beb, in 1693 s
+beside the sign-off run, above the 20 minutes that CI aims at. Commits after 7b18beb change records
+and documents only.
 
 ## Building
 
