@@ -67,11 +67,8 @@ typical and fast corners with 5% OCV, in both modes.
 
 ## Status
 
-The design is not signed off. Release 1.0 is frozen with a netlist that does not ignore `scan_en`
-while `test_mode` is low, as *Prairie-TBC interface* (Pins) requires: every scan flop's SCE pin
-takes the `scan_en` pad's buffer tree alone, so with `scan_en` high every flop loads its chain
-predecessor. The release 1.1 ECO puts an AND gate of `scan_en` and `test_mode` ahead of the tree's
-first buffer (`eco/eco1/insert.tcl`), and both releases' equivalence compares with `scan_en` free.
+The design is not signed off. Release 1.0 is frozen with the scan enable fault given under Release
+1.0 below, and release 1.1 mends it. Both releases' equivalence compares with `scan_en` free.
 
 Run scan-enable-2 (record scan-enable-2) is `make signoff-steps` of commit 7b18beb on the build folder
 of run scan-enable-1, whose 1.0 database was rebuilt from an empty folder with clean-7's final DEF.
