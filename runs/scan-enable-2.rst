@@ -197,3 +197,17 @@ The run ended at 01:55, as its summary gives (figure lists cut):
 
 The open rows are the two sign-offs, with the items listed above, and 1.0's ``scan_enable_sim``, the
 listed fault of the frozen release. Every other step passed.
+
+Release runs
+------------
+
+``signoff run --release`` of both configurations, each with its own ``--out``, started at 01:22
+beside the last steps of the run, at three threads each, and ended by 02:39:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prairie_tbc-func (not signed off): 27 passed; failed: equiv, rtl, routing; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing, goals; not applicable: rebuilt, levels, faults
+
+The release bars allow no open row. The 1.1 run compared its figures with those that the whole run
+had just recorded, and its record check passed (18 of 18 items).

@@ -174,8 +174,15 @@ beside their nets. The eco stage routes its nets along guides from a global rout
 without wires, since the repaired database keeps none (record scan-enable-2).
 
 The release runs (`signoff run --release`, each with its own `--out`) of both configurations on this
-run's databases had not ended when this was written. The release bars allow no open row, so both
-must fail on the rows above.
+run's databases, started once it had ended, as printed:
+
+```
+SIGNOFF FAIL prairie_tbc-func (not signed off): 27 passed; failed: equiv, rtl, routing; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing, goals; not applicable: rebuilt, levels, faults
+```
+
+The release bars allow no open row, so the rows above fail there. The 1.1 release run compared the
+figures that scan-enable-2 recorded and passed that check.
 
 `.ci/run` passed with HOME set to an empty folder, on a clean clone of commit 7b18beb, in 1693 s
 beside the sign-off run, above the 20 minutes that CI aims at. Commits after 7b18beb change records
