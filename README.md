@@ -184,9 +184,9 @@ SIGNOFF FAIL prairie_tbc_eco1-func (not signed off): 29 passed; failed: routing,
 The release bars allow no open row, so the rows above fail there. The 1.1 release run compared the
 figures that scan-enable-2 recorded and passed that check.
 
-`.ci/run` passed with HOME set to an empty folder, on a clean clone of commit 7b18beb, in 1693 s
-beside the sign-off run, above the 20 minutes that CI aims at. Commits after 7b18beb change records
-and documents only.
+`.ci/run` passed with HOME set to an empty folder, on clean clones of commit 7b18beb (1693 s, beside
+the sign-off run) and of commit cf63328 (1760 s, alone on the machine), above the 20 minutes that CI
+aims at. Commits after 7b18beb change records, documents and the reasons in `signoff/pending` only.
 
 ## Building
 
