@@ -211,3 +211,6 @@ beside the last steps of the run, at three threads each, and ended by 02:39:
 
 The release bars allow no open row. The 1.1 run compared its figures with those that the whole run
 had just recorded, and its record check passed (18 of 18 items).
+
+CI passed again on a clean clone of commit cf63328, alone on the machine, in 1760 s. Both figures are
+above the 20 minutes that CI aims at.
