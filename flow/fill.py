@@ -104,6 +104,11 @@ for size, pitch in ((2.0, 3.0), (1.0, 2.0)):
     if count == 0:
         raise RuntimeError(f"no {size} um Metal5 square fits inside the seal ring of {input}")
     print(f"67/22: {count} squares of {size} um, {100 * count * size * size / die:.2f}% of the die")
-    metal5_region -= pya.Region(tile.begin_shapes_rec(layout.layer(67, 22))).sized(um(0.1))
+
+    # squares just placed, as drawn in the top cell
+    placed = top.begin_shapes_rec(layout.layer(67, 22))
+    placed.unselect_all_cells()
+    placed.select_cells([tile.cell_index()])
+    metal5_region -= pya.Region(placed).sized(um(0.1))
 
 layout.write(output)

@@ -156,7 +156,7 @@ reason = "read word held in the core domain until the acknowledge has crossed"
 VDD = [["TopMetal2", 2559.84, 636.0], ["TopMetal2", 320.16, 1016.0], ["TopMetal2", 320.16, 428.0], ["TopMetal2", 2559.84, 448.0], ["TopMetal2", 320.16, 1772.0], ["TopMetal2", 2559.84, 1764.0]]
 VSS = [["TopMetal2", 2537.34, 1602.66], ["TopMetal2", 342.66, 1126.66], ["TopMetal2", 342.66, 454.66], ["TopMetal2", 2537.34, 474.66], ["TopMetal2", 342.66, 1714.66], ["TopMetal2", 2537.34, 1696.66]]
 
-# The extra rules take over an hour on a die of this size, and a release run leaves them out above
-# 10,000 cells, so every run does the same.
+# The extra rules hold the filler rules of every metal, so they run here although they take over an
+# hour on a die of this size. A release run leaves them out above 10,000 cells.
 [decks]
-extra_rules = false
+extra_rules = true
