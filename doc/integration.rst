@@ -589,6 +589,10 @@ keeps the routing row that 1.0 has, as *Prairie-TBC specification*
 (Release 1.1) and ``signoff/pending`` give them. The 1.1 netlist ignores
 ``scan_en`` while ``test_mode`` is low.
 
+Run filler-1 rebuilt both releases from an empty build folder with the
+present fill and gave the same verdicts and figures, with the DRC of both
+GDS files passed on the kit's main, extra and density rules.
+
 Some figures are estimates because they rest on a typical-only model or on
 the bank's abstract view. The kit's extraction rules are nominal only, and
 the slow and fast corners scale their capacitance by 1.12 and 0.88, so every
@@ -633,8 +637,8 @@ routing and the antenna check see the banks through their LEF abstract.
      - clean-7
      - bank LEF abstract
    * - DRC
-     - no marker; the kit's extra rules not run, Pad.fR markers where the bond pads meet their I/O cells not counted
-     - clean-7
+     - no marker with the kit's main, extra and density rules in either release, Pad.fR markers where the bond pads meet their I/O cells not counted
+     - filler-1
      - banks and pad cells as black boxes
    * - LVS
      - 24 of 24 items

@@ -82,6 +82,7 @@ eco1-16    ECO final        0.093     0          0.050     -         4      2,01
 clean-11   whole sign-off   0.0005    0          0.050     0         0      2,014,099     e3ed841, clean clone
 scan-en-1  1.0 signoff      0.015     0          0.050     0         0      2,009,236     8ef6c97, 1.1 stopped
 scan-en-2  whole sign-off   0.036     0          0.050     0         0      2,014,283     7b18beb, both releases
+filler-1   whole sign-off   0.036     0          0.050     0         0      2,014,284     51b98ad, both releases
 =========  ===============  ========  =========  ========  ========  =====  ============  =====================
 
 From place-7 on, overflow is the sum of the congestion report after three rounds of global routing
@@ -184,3 +185,6 @@ database. Its 1.1 ECO, which adds the scan enable gate, stopped in the eco stage
 guide (record scan-enable-1). The scan-en-2 row is run scan-enable-2: ``make signoff-steps`` of
 commit 7b18beb on scan-enable-1's build folder, which rebuilt the ECO with the scan enable gate from its
 repair stage and signed off both releases, with the figures of the 1.1 database (record scan-enable-2).
+The filler-1 row is both releases rebuilt from an empty build folder with the mended Metal5 fill and
+signed off at commit 51b98ad with the kit's extra rules in the DRC, with the figures of the 1.1
+database (record filler-1).

@@ -13,7 +13,7 @@ and the review of the plan in *Prairie-TBC design review*, all under `doc/`.
 
 ![layout](runs/layout.png)
 
-The picture is the sealed and filled GDS of run clean-5 with the fill of commit 8d6eb08, drawn by `flow/snapshot.py`: the pad ring in
+The picture is the sealed and filled GDS of run filler-1, drawn by `flow/snapshot.py`: the pad ring in
 grey, the eight banks (pale blue, navy outline) in two columns with the spine between them and a
 channel between the banks of each facing pair, the placed standard cells shaded green by density,
 the clock trunk in red from the `clk` pad along the south strip and up the spine, the bank and
@@ -26,7 +26,8 @@ empty build folder (record clean-7), on which release 1.0 stands. Where record c
 figure of its own, the figure is clean-5's (commit b46420e, record clean-5), whose flow stages gave
 the same results as clean-7's at every stage that both records list. The rows that name run
 scan-enable-1 come from that run, whose 1.0 database has clean-7's final DEF, and run scan-enable-2
-gave the same 1.0 figures. Release 1.1's figures are in its own section below. Sign-off figures are the `signoff` command's own, at the slow,
+gave the same 1.0 figures. The DRC row comes from run filler-1, whose GDS has the present fill and
+which gave scan-enable-2's 1.0 sign-off figures again. Release 1.1's figures are in its own section below. Sign-off figures are the `signoff` command's own, at the slow,
 typical and fast corners with 5% OCV, in both modes.
 
 | target | specification | measured | state |
@@ -61,7 +62,7 @@ typical and fast corners with 5% OCV, in both modes.
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5; the sign-off counts the ports' own TopMetal2 pins on the bond pads | open, `tool:` row |
 | static IR drop, acquisition workload | 1.6% at the workload's power | 0.47% VDD, 0.48% VSS (5.59 and 5.72 mV) at 72.95 mW, taken over the 218.17 us of strobes alone (run scan-enable-1, record ir-acquisition-2) | met |
 | static IR drop, shift workload | 1.6% at the workload's power | 0.21% VDD, 0.20% VSS at 56.0 mW | met |
-| DRC, density | no marker | none in clean-7 (clean-5 had one M5Fil.h window at 24.8%, fixed by the gds stage's Metal5 fill); the kit's extra rules are not run on a design of this size, and the Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | met |
+| DRC, density | no marker | none with the kit's main, extra and density rules (run filler-1, commit 51b98ad); the Pad.fR markers inside the bond pad and I/O cell black boxes are not counted | met |
 | LVS | clean | 24 of 24 items | met |
 | hand-off views | each read back by a tool | 21 views, every read-back check passes | met |
 
@@ -80,6 +81,19 @@ The two verdicts, as printed:
 SIGNOFF OPEN prairie_tbc-func (not signed off): 27 passed; open: equiv, rtl, routing; not applicable: frozen, rebuilt, levels, faults
 SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 28 passed; open: routing, goals; not applicable: rebuilt, levels, faults, record
 ```
+
+Run filler-1 (record filler-1) rebuilt both releases on an empty build folder with the gds stage's
+Metal5 fill mended (commit 51b98ad) and ran the same steps with the kit's extra rules added to the
+DRC of both sign-off configurations. Its verdicts give the same open rows, and scan-enable-2's
+figures again:
+
+```
+SIGNOFF OPEN prairie_tbc-func (not signed off): 27 passed; open: equiv, rtl, routing; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF OPEN prairie_tbc_eco1-func (not signed off): 29 passed; open: routing, goals; not applicable: rebuilt, levels, faults
+```
+
+The DRC of both GDS files passes with the main, extra and density rules. On the 1.0 GDS of the
+earlier fill the same check fails with 91,366 M5Fil.a1 and 91,366 M5Fil.b markers.
 
 Release 1.0 stays open on equivalence and the RTL match (its scan enable fault) and on the routing
 `tool:` row. Release 1.1 closes every check of the sign-off but the routing `tool:` row and the
@@ -131,7 +145,7 @@ so that 1.1 ignores `scan_en` while `test_mode` is low.
 
 ![layout 1.1](runs/layout-1.1.png)
 
-The picture is the sealed and filled 1.1 GDS of run scan-enable-2, drawn by `flow/snapshot.py` as for
+The picture is the sealed and filled 1.1 GDS of run filler-1, drawn by `flow/snapshot.py` as for
 the 1.0 picture.
 
 The figures are those of run scan-enable-2 (record scan-enable-2): `make signoff-steps` of commit
@@ -155,7 +169,7 @@ sign-off wrote its figures to `runs/signoff.csv` in this run, so its record was 
 | scan chain balance | within 5% | 615 to 636, 3.3% | 615 to 637, 3.5% | met |
 | shift simulation, memory BIST, reset simulation | pass | pass | pass (ID 0x54424302) | met |
 | static IR drop, acquisition (over its strobes) and shift | 1.6% | 0.48% at 72.95 mW, 0.21% at 56.0 mW | 0.48% at 73.10 mW, 0.23% at 55.8 mW | met |
-| DRC, LVS, antennas | clean | clean | clean | met |
+| DRC (main, extra and density rules), LVS, antennas | clean | clean (run filler-1) | clean (run filler-1) | met |
 | signal layers | Metal1 to Metal5 | `tool:` row | `tool:` row; the floorplan check reads the DEF's wires, Metal1 to Metal5 only | open, `tool:` |
 
 | open row | figure | cause |
@@ -173,8 +187,9 @@ and ten of them keep 1.0 gates near the limit from crossing it once the ECO's wi
 beside their nets. The eco stage routes its nets along guides from a global route of the nets
 without wires, since the repaired database keeps none (record scan-enable-2).
 
-The release runs (`signoff run --release`, each with its own `--out`) of both configurations on this
-run's databases, started once it had ended, as printed:
+The release runs (`signoff run --release`, each with its own `--out`) of both configurations on
+scan-enable-2's databases, started once it had ended, as printed (they read the GDS files of the
+earlier fill, and were not run again in filler-1):
 
 ```
 SIGNOFF FAIL prairie_tbc-func (not signed off): 27 passed; failed: equiv, rtl, routing; not applicable: frozen, rebuilt, levels, faults
