@@ -138,4 +138,7 @@ Not run
 
 The release runs (``signoff run --release``) were not repeated on these GDS files, and above 10,000
 cells they leave out the extra rules in any case. The kit's deck was run directly only on the five
-windows; the whole chip was checked by the sign-off's DRC. CI was not run on this commit in this run.
+windows; the whole chip was checked by the sign-off's DRC.
+
+CI (``.ci/run`` with HOME an empty folder and only PATH and PDK_ROOT set) passed on a clean clone of
+commit 94292bb in 1083 s, alone on the machine after this run.

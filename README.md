@@ -200,8 +200,8 @@ The release bars allow no open row, so the rows above fail there. The 1.1 releas
 figures that scan-enable-2 recorded and passed that check.
 
 `.ci/run` passed with HOME set to an empty folder, on clean clones of commit 7b18beb (1693 s, beside
-the sign-off run) and of commit cf63328 (1760 s, alone on the machine), above the 20 minutes that CI
-aims at. Commits after 7b18beb change records, documents and the reasons in `signoff/pending` only.
+the sign-off run), of commit cf63328 (1760 s, alone on the machine) and of commit 94292bb (1083 s,
+alone on another machine), against the 20 minutes that CI aims at.
 
 ## Building
 
